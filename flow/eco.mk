@@ -15,12 +15,14 @@ ECO_FILES    := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' 
 
 # Cells that the patch leaves without loads are removed, which the
 # frozen placement check counts as changes (ECO_DEAD=keep leaves them
-# placed). New cells are legalized inside the soft blockage beside the
-# free path (ECO_SEEDS=connections places them among the cells that they
-# connect to). Neither setting is a prerequisite, so a change of either
-# needs the patch or the stage removed by hand.
+# placed). New cells are placed among the cells that they connect to
+# (ECO_SEEDS=kept_area holds them in the soft blockage beside the free
+# path, where runs 20 to 25 put them, 47 to 114 um from the write queue's
+# tags and the free path's registers that the signed-off placement
+# holds). Neither setting is a prerequisite, so a change of either needs
+# the patch or the stage removed by hand.
 ECO_DEAD     ?= remove
-ECO_SEEDS    ?= kept_area
+ECO_SEEDS    ?= connections
 
 .PHONY: eco-source eco-synth eco-patch eco-except eco-place eco-global-route eco-final eco-image signoff-eco eco-force
 

@@ -25,7 +25,7 @@ set start $::env(ECO_START)
 set stop [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : ""}]
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : ""}]
 set parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "spef"}]
-set seeding [expr {[info exists ::env(ECO_SEEDS)] ? $::env(ECO_SEEDS) : "kept_area"}]
+set seeding [expr {[info exists ::env(ECO_SEEDS)] ? $::env(ECO_SEEDS) : "connections"}]
 if {$stop ni {"" place global_route} || $from ni {"" global_route routed} || $parasitics ni {spef placement}
     || $seeding ni {kept_area connections}} {
     error "ECO_STOP '$stop', ECO_FROM '$from', ECO_PARASITICS '$parasitics' or ECO_SEEDS '$seeding' is not known"
@@ -35,23 +35,26 @@ if {$stop ni {"" place global_route} || $from ni {"" global_route routed} || $pa
 # Threshold swap of the new cells on the extraction
 # ------------------------------------------------------------------
 
-# The last round runs on the routed database and its extraction. A new
-# cell on a path that misses setup at SS, or driving a pin over the slew
+# The last round runs on the routed database and its extraction. A cell
+# on a path that misses setup at SS, or driving a pin over the slew
 # limit, takes the SLVT twin of its LVT master. Both flavours have the
 # same outline and pins, so no wire changes and the extraction stands.
-# Cells of the signed-off block are not touched.
-proc new_cell_swaps {block new_cells} {
+# New cells are swapped first. The whole block is routed again from its
+# guides, which moves the signed-off paths too, so combinational cells
+# of the signed-off block on paths that still fail are swapped after
+# them, in place. Registers, macros and clock cells keep their masters.
+proc threshold_swaps {block allowed} {
     set swaps {}
-    set paths [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 200]
+    set paths [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 400]
     foreach path $paths {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin is_port]} {
                 continue
             }
-            set inst_name [get_full_name [get_cells -of_objects $pin]]
-            if {[dict exists $new_cells $inst_name]} {
-                dict set swaps $inst_name 1
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {$allowed eq "" || [dict exists $allowed [$inst getName]]} {
+                dict set swaps $inst 1
             }
         }
     }
@@ -68,25 +71,61 @@ proc new_cell_swaps {block new_cells} {
         }
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         foreach pin $driver {
-            set inst_name [get_full_name [get_cells -of_objects $pin]]
-            if {[dict exists $new_cells $inst_name]} {
-                dict set swaps $inst_name 1
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {$allowed eq "" || [dict exists $allowed [$inst getName]]} {
+                dict set swaps $inst 1
             }
         }
     }
-    set swapped 0
-    foreach inst_name [dict keys $swaps] {
-        set inst [$block findInst $inst_name]
-        set master_name [[$inst getMaster] getName]
-        if {[regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} twin_name]} {
+    set swapped {}
+    foreach inst [dict keys $swaps] {
+        set master [$inst getMaster]
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set on_clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set on_clock 1
+            }
+        }
+        if {$on_clock} {
+            continue
+        }
+        if {[regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin_name]} {
             set twin [[ord::get_db] findMaster $twin_name]
             if {$twin ne "NULL"} {
                 $inst swapMaster $twin
-                incr swapped
+                lappend swapped $inst
             }
         }
     }
     return $swapped
+}
+
+# A swapped cell on a path that then misses hold at either corner gets
+# its LVT master back.
+proc hold_restores {block swapped} {
+    set restored 0
+    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 400]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {![dict exists $swapped [$inst getName]]} {
+                continue
+            }
+            if {[regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {_ASAP7_75t_L} name]} {
+                $inst swapMaster [[ord::get_db] findMaster $name]
+                incr restored
+            }
+        }
+    }
+    return $restored
 }
 
 if {$from eq "routed"} {
@@ -107,17 +146,38 @@ if {$from eq "routed"} {
         dict set new_cells $name 1
     }
     close $handle
-    set total 0
+    set swapped {}
+    set new_swapped 0
+    set old_swapped 0
+    foreach allowed [list $new_cells ""] {
+        for {set round 0} {$round < 6} {incr round} {
+            set insts [threshold_swaps $block $allowed]
+            if {[llength $insts] == 0} {
+                break
+            }
+            foreach inst $insts {
+                dict set swapped [$inst getName] 1
+                if {[dict exists $new_cells [$inst getName]]} {
+                    incr new_swapped
+                } else {
+                    incr old_swapped
+                }
+            }
+        }
+    }
+    set restored 0
     for {set round 0} {$round < 6} {incr round} {
-        set swapped [new_cell_swaps $block $new_cells]
-        if {$swapped == 0} {
+        set count [hold_restores $block $swapped]
+        if {$count == 0} {
             break
         }
-        incr total $swapped
+        incr restored $count
     }
+    set total [expr {$new_swapped + $old_swapped}]
     set report [open $out/reports/${stage}_swaps.txt w]
-    puts $report [format "%-36s %10d" "new cells swapped to SLVT" $total]
-    puts $report [format "%-36s %10d" "rounds" $round]
+    puts $report [format "%-36s %10d" "new cells swapped to SLVT" $new_swapped]
+    puts $report [format "%-36s %10d" "signed-off cells swapped to SLVT" $old_swapped]
+    puts $report [format "%-36s %10d" "swaps undone for hold" $restored]
     close $report
     report_corner_slack $out/reports/${stage}_timing.txt
     report_checks -path_delay max -scenes slow -format full_clock_expanded > $out/reports/${stage}_setup.txt
@@ -272,10 +332,65 @@ foreach name [dict keys $removed_nets] {
 # Seed places in the kept area
 # ------------------------------------------------------------------
 
+# Buffer trees of the signed-off block (the reset's and the scan
+# enable's) end in many leaf nets of one function. The patch names the
+# leaf nearest the kept area, and on run 25's database a reset leaf there
+# pulled the reset-gated cells towards it and gave the worst new path.
+# The tree's nets are therefore left out of the seeds' means, and each
+# new cell then takes the leaf whose driver is nearest its seed.
+set tree_parent {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set in_net ""
+    set out_net ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set in_net [$net getName]
+        } elseif {[$iterm isOutputSignal]} {
+            set out_net [$net getName]
+        }
+    }
+    if {$in_net ne "" && $out_net ne ""} {
+        dict set tree_parent $out_net $in_net
+    }
+}
+set tree_members {}
+foreach name [dict keys $tree_parent] {
+    set root $name
+    for {set depth 0} {$depth < 64 && [dict exists $tree_parent $root]} {incr depth} {
+        set root [dict get $tree_parent $root]
+    }
+    dict lappend tree_members $root $name
+}
+set tree_of {}
+set tree_taps {}
+dict for {root members} $tree_members {
+    if {[llength $members] < 32} {
+        continue
+    }
+    foreach name [concat [list $root] $members] {
+        dict set tree_of $name $root
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                dict lappend tree_taps $root [list $name [expr {([$box xMin] + [$box xMax]) / 2}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+}
+
 # Each new cell starts at the mean of the cells that it connects to,
-# placed ones first and new ones once they have a seed, and is held
-# inside the soft blockage beside the free path unless ECO_SEEDS is
-# connections. Nets of high fanout (clock, reset) are left out of the
+# placed ones first and new ones once they have a seed, and with
+# ECO_SEEDS at kept_area is held inside the soft blockage beside the free
+# path. Nets of high fanout (clock) and buffer trees are left out of the
 # mean.
 lassign $eco_area area_x0 area_y0 area_x1 area_y1
 set seeds {}
@@ -290,7 +405,8 @@ for {set pass 0} {$pass < 8} {incr pass} {
         set count 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > 24} {
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > 24
+                || [dict exists $tree_of [$net getName]]} {
                 continue
             }
             foreach other [$net getITerms] {
@@ -366,6 +482,33 @@ if {$seeding eq "kept_area"} {
 foreach inst $new_insts {
     $inst setLocation {*}[dict get $seeds [$inst getName]]
     $inst setPlacementStatus PLACED
+}
+
+# Nearest buffer-tree leaf
+set tree_rewired 0
+foreach inst $new_insts {
+    lassign [dict get $seeds [$inst getName]] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $tree_of [$net getName]]} {
+            continue
+        }
+        set best [$net getName]
+        set best_distance inf
+        foreach tap [dict get $tree_taps [dict get $tree_of [$net getName]]] {
+            lassign $tap name tap_x tap_y
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
+        }
+        if {$best ne [$net getName]} {
+            $iterm disconnect
+            $iterm connect [$block findNet $best]
+            incr tree_rewired
+        }
+    }
 }
 global_connect
 
@@ -635,6 +778,7 @@ puts $report [format "%-36s %10d" "  moved" $moved]
 puts $report [format "%-36s %10d" "new cells" $count]
 puts $report [format "%-36s %10.2f um2" "  area" $new_area]
 puts $report [format "%-36s %10d" "  outside the kept area" $outside]
+puts $report [format "%-36s %10d" "  inputs moved to a nearer tree leaf" $tree_rewired]
 puts $report [format "%-36s %10d" "  of the patch, outside the kept area" $patch_outside]
 puts $report [format "%-36s %10.2f um" "  mean legalization move" [expr {$count ? $total_move / $count : 0.0}]]
 puts $report [format "%-36s %10.2f um" "  largest legalization move" $worst_move]

@@ -127,13 +127,16 @@ power-sources: $(FLOW_DIR)/3_place.def scripts/power_sources.py
 # Sign-off
 # ------------------------------------------------------------------
 
-# The project's own target checks run on the final database as well. A
-# failure of either part fails the target once both parts have run.
+# The project's own target checks run on the final database as well,
+# and then the write-queue ECO is taken on it, signed off, and the views
+# of both databases are built (make handoff). A failure of any part fails
+# the target once every part has run.
 signoff: $(FLOW_DIR)/7_eco.gds
 	status=0; \
 	$(MAKE) -k check-targets check-clock-trees scan-shift four-state \
 	    CTS_DATABASE=$(FLOW_DIR)/7_eco.odb SCAN_DATABASE=$(FLOW_DIR)/7_eco.odb || status=1; \
 	signoff run $(FLOW_CONFIG) --record --out $(BUILD)/signoff/$(BLOCK) || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # The write-queue ECO is taken on the final database and signed off, and
