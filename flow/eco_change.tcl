@@ -539,79 +539,6 @@ proc new_path_slack {pins min_max scene} {
 # estimates.
 estimate_parasitics -placement
 
-# Every cell and net of the signed-off block is held, so that the
-# resizer works on the new logic alone. The cells and nets that meet the
-# new cells stay free, because the resizer stops on a held pin that it
-# would buffer or swap (RSZ-3006, ODB-0372), and any of those cells that
-# it resizes gets its signed-off master back.
-set held {}
-set boundary {}
-set boundary_nets {}
-foreach inst $new_insts {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set boundary_nets [$net getName] 1
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {![dict exists $boundary_nets [$net getName]]} {
-        if {![$net isDoNotTouch]} {
-            $net setDoNotTouch true
-            lappend held $net
-        }
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[dict exists $cells_before [$inst getName]]} {
-            dict set boundary [$inst getName] [[$inst getMaster] getName]
-        }
-    }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && ![dict exists $boundary $name] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch true
-        lappend held $inst
-    }
-}
-
-# The resizer stops on nets with a non-default rule (ODB-0445), so the
-# trunk rule is lifted for the repair and put back after it.
-set trunk_rules {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend trunk_rules $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-
-release_test_inputs
-set_dont_use $dont_use_cells
-set slack_before [list [new_path_slack $new_pins max slow] [new_path_slack $new_pins min fast]]
-repair_design -slew_margin $wq_slew_margin_pct -cap_margin $wq_cap_margin_pct
-# Buffer removal and cloning would take out or split cells of the
-# signed-off block, so both are left out, and so are pin swaps, which
-# stop on a held net of a boundary cell (ODB-0372 on run 24's database).
-if {[new_path_slack $new_pins max slow] < $wq_setup_margin_ps} {
-    repair_timing -setup -setup_margin $wq_setup_margin_ps -repair_tns $setup_repair_tns_pct \
-        -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-}
-if {[new_path_slack $new_pins min fast] < $hold_margin_ps} {
-    unset_dont_use $hold_delay_cells
-    repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
-    set_dont_use $hold_delay_cells
-}
-
-foreach {net rule} $trunk_rules {
-    $net setNonDefaultRule $rule
-}
-foreach object $held {
-    $object setDoNotTouch false
-}
 # A resized cell of the signed-off block keeps its new master where that
 # fits at its place, inside its row and clear of every other cell of the
 # block and of the macros, so that it needs no move. Run 23 gave every
@@ -660,21 +587,105 @@ proc resize_fits {block inst cells_before} {
 
 set restored 0
 set kept_resized {}
-dict for {name master_name} $boundary {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "the repair removed $name of the signed-off block"
-    }
-    if {[[$inst getMaster] getName] ne $master_name} {
-        if {[lindex [dict get $cells_before $name] 1] eq [$inst getLocation]
-            && [resize_fits $block $inst $cells_before]} {
-            lappend kept_resized $inst
-        } else {
-            $inst swapMaster [[ord::get_db] findMaster $master_name]
-            incr restored
+# The new logic is repaired with every other cell held, once on
+# placement estimates and again, where it falls short, on the global
+# route's parasitics.
+proc repair_new_logic {} {
+    global block cells_before new_insts new_pins dont_use_cells hold_delay_cells hold_margin_ps
+    global wq_setup_margin_ps wq_slew_margin_pct wq_cap_margin_pct setup_repair_tns_pct
+    global slack_before restored kept_resized
+    # Every cell and net of the signed-off block is held, so that the
+    # resizer works on the new logic alone. The cells and nets that meet the
+    # new cells stay free, because the resizer stops on a held pin that it
+    # would buffer or swap (RSZ-3006, ODB-0372), and any of those cells that
+    # it resizes gets its signed-off master back.
+    set held {}
+    set boundary {}
+    set boundary_nets {}
+    foreach inst $new_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set boundary_nets [$net getName] 1
+            }
         }
     }
+    foreach net [$block getNets] {
+        if {![dict exists $boundary_nets [$net getName]]} {
+            if {![$net isDoNotTouch]} {
+                $net setDoNotTouch true
+                lappend held $net
+            }
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $cells_before [$inst getName]]} {
+                dict set boundary [$inst getName] [[$inst getMaster] getName]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && ![dict exists $boundary $name] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch true
+            lappend held $inst
+        }
+    }
+
+    # The resizer stops on nets with a non-default rule (ODB-0445), so the
+    # trunk rule is lifted for the repair and put back after it.
+    set trunk_rules {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend trunk_rules $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+
+    release_test_inputs
+    set_dont_use $dont_use_cells
+    set slack_before [list [new_path_slack $new_pins max slow] [new_path_slack $new_pins min fast]]
+    repair_design -slew_margin $wq_slew_margin_pct -cap_margin $wq_cap_margin_pct
+    # Buffer removal and cloning would take out or split cells of the
+    # signed-off block, so both are left out, and so are pin swaps, which
+    # stop on a held net of a boundary cell (ODB-0372 on run 24's database).
+    if {[new_path_slack $new_pins max slow] < $wq_setup_margin_ps} {
+        repair_timing -setup -setup_margin $wq_setup_margin_ps -repair_tns $setup_repair_tns_pct \
+            -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+    }
+    if {[new_path_slack $new_pins min fast] < $hold_margin_ps} {
+        unset_dont_use $hold_delay_cells
+        repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+        set_dont_use $hold_delay_cells
+    }
+
+    foreach {net rule} $trunk_rules {
+        $net setNonDefaultRule $rule
+    }
+    foreach object $held {
+        $object setDoNotTouch false
+    }
+    dict for {name master_name} $boundary {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "the repair removed $name of the signed-off block"
+        }
+        if {[[$inst getMaster] getName] ne $master_name} {
+            if {[lindex [dict get $cells_before $name] 1] eq [$inst getLocation]
+                && [resize_fits $block $inst $cells_before]} {
+                lappend kept_resized $inst
+            } else {
+                $inst swapMaster [[ord::get_db] findMaster $master_name]
+                incr restored
+            }
+        }
+    }
+
 }
+
+repair_new_logic
 
 # ------------------------------------------------------------------
 # Legalization of the new cells
@@ -849,6 +860,80 @@ close $report
 report_checks -path_delay max -scenes slow -through [get_pins $new_pins] -group_path_count 5 \
     -format full_clock_expanded > $out/reports/${stage}_new_setup_grt.txt
 report_check_types -max_slew -max_capacitance -violators > $out/reports/${stage}_electrical_grt.txt
+
+# Repair on the global route
+# On run 26's database the new paths had +73.4 ps on placement estimates
+# and -84.8 ps on the global route, whose incremental routes detour the
+# new nets round the signed-off wires. The new logic is therefore
+# repaired once more on the global route's parasitics, and the changed
+# cells are legalized and their nets routed again.
+set wq_grt_setup_margin_ps 40.0
+if {[new_path_slack $new_pins max slow] < $wq_grt_setup_margin_ps} {
+    global_route -start_incremental
+    set new_insts {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]]} {
+            lappend new_insts $inst
+        }
+    }
+    set new_pins {}
+    foreach inst $new_insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend new_pins [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    set wq_setup_margin_ps $wq_grt_setup_margin_ps
+    repair_new_logic
+    foreach inst $kept_resized {
+        $inst setPlacementStatus FIRM
+    }
+    legalize_changed_cells $block $cells_before 1
+    foreach inst $kept_resized {
+        $inst setPlacementStatus PLACED
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    if {$moved} {
+        error "legalization after the repair on the global route moved $moved cells of the signed-off block"
+    }
+    route_changed_nets $block $cells_before $out/reports/${stage}_changes.txt
+    set handle [open $out/${stage}_new_cells.txt w]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]]} {
+            puts $handle [$inst getName]
+            incr count
+        }
+    }
+    close $handle
+    set new_pins {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend new_pins [$inst getName]/[[$iterm getMTerm] getName]
+                }
+            }
+        }
+    }
+    estimate_parasitics -global_routing
+    set report [open $out/reports/${stage}_placement.txt a]
+    puts $report [format "%-36s %10d" "new cells after the repair at GRT" $count]
+    puts $report [format "%-36s %10s" "new paths, setup and hold after it" \
+        "[new_path_slack $new_pins max slow] [new_path_slack $new_pins min fast]"]
+    puts $report [format "%-36s %10d" "resized cells kept in place, in all" [llength $kept_resized]]
+    close $report
+    report_checks -path_delay max -scenes slow -through [get_pins $new_pins] -group_path_count 5 \
+        -format full_clock_expanded > $out/reports/${stage}_new_setup_grt.txt
+    report_check_types -max_slew -max_capacitance -violators > $out/reports/${stage}_electrical_grt.txt
+}
 
 if {$stop eq "global_route"} {
     write_db $out/${stage}_global_route.odb
