@@ -967,3 +967,11 @@ placement stay, the targets are the same, and every other instance stays
 where it was signed off apart from legalization. The ECO database has its
 own sign-off configuration (``signoff/sakai_pbm_eco.toml``) with the same
 limits as the frozen one (``signoff/sakai_pbm.toml``).
+
+The frozen placement did not keep the queue's tags and the free path's
+registers beside the area of lower density. The tags were placed 70 to
+85 um from it and the free path's registers 40 to 95 um, so that the
+check's cells, when held in that area, had wires of up to 114 um to their
+sources and loads. The ECO stage therefore places the new
+cells among the cells that they connect to, and the area of lower density
+is left unused (runs 25 and 27).
