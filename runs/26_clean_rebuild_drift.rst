@@ -51,7 +51,7 @@ these figures, which ``--record`` wrote to ``runs/signoff.csv``:
 ==============================  ============================  ============================
 Figure                          Run 26                        Run 24
 ==============================  ============================  ============================
-Setup WNS, func, SS / TT / FF   +13.8 / +122.4 / +178.3 ps    +16.9 / +116.5 / +168.2 ps
+Setup WNS, func, SS / TT / FF   +13.8 / +118.5 / +175.7 ps    +16.9 / +116.5 / +168.2 ps
 Setup WNS, shift, SS / TT / FF  +796.9 / +880.5 / +923.9 ps   +796.7 / +880.4 / +923.8 ps
 Hold WNS, SS / TT / FF          +11.2 / +14.6 / +6.4 ps       +9.6 / +12.6 / +8.4 ps
 TNS                             0                             0
