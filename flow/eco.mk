@@ -160,8 +160,9 @@ $(ECO_FLOW_DIR)/%.gds: $(ECO_FLOW_DIR)/%.odb $(ECO_FLOW_DIR)/klayout.lyt
 eco-final: $(ECO_FLOW_DIR)/$(ECO_STAGE).gds
 
 # Pictures of the ECO database, generated here and committed: the whole
-# block, and the kept area beside the free path with a margin of 10 um.
-ECO_IMAGE_AREA := 163.3 55.8 197.3 91.8
+# block, and the area that holds the new cells in run 27 (x 91 to 175 um,
+# y 16 to 151 um) with a margin of about 3 um.
+ECO_IMAGE_AREA := 88.0 12.0 178.0 154.0
 
 eco-image: $(ECO_FLOW_DIR)/$(ECO_STAGE).odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE=$(ROOT)/runs/$(BLOCK)_eco_routed.png IMAGE_DATABASE=$< \
@@ -181,5 +182,5 @@ signoff-eco: $(ECO_FLOW_DIR)/$(ECO_STAGE).gds $(ECO_FLOW_DIR)/1_synth.v $(ECO_DE
 	$(MAKE) -k check-clock-trees scan-shift \
 	    CTS_DATABASE=$(ECO_FLOW_DIR)/$(ECO_STAGE).odb CTS_SPEF=$(ECO_FLOW_DIR)/$(ECO_STAGE).spef \
 	    SCAN_DATABASE=$(ECO_FLOW_DIR)/$(ECO_STAGE).odb || status=1; \
-	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/$(BLOCK)_eco || status=1; \
+	signoff run $(ECO_CONFIG) --record --out $(BUILD)/signoff/$(BLOCK)_eco || status=1; \
 	exit $$status

@@ -88,9 +88,86 @@ the incremental global route detours the new nets round the signed-off
 wires, which placement estimates cannot see. That is why the second
 repair runs on the global route.
 
-4. Route
-========
+4. Route and sign-off
+=====================
 
 The whole block's detailed route from its guides (``make signoff-eco``,
-14 threads) started at 22:20 and had not ended when this section was
-written.
+14 threads, 22:20 to about 23:50) converged with 0 violations::
+
+    33131, 5288, 3829, 92, 6, 6, 0        (run 25: 32622, 4571, 3280, 91, 6, 6, 0)
+
+On the route session's extraction, read one corner a session
+(``reports/8_write_queue_routed.txt``)::
+
+    slow   setup WNS       2.0  TNS         0.0  hold WNS     11.5  TNS       0.0
+    fast   setup WNS     164.7  TNS         0.0  hold WNS      5.6  TNS       0.0
+
+No new cell was on a failing path, so the swap round changed only one
+cell of the signed-off block, the driver of a pin over the slew limit,
+and undid no swap for hold (``reports/8_write_queue_swaps.txt``).
+
+The sign-off run of ``signoff/sakai_pbm_eco.toml`` passed 29 checks and
+failed only ``record``::
+
+    error run: runs/signoff.csv has no row for sakai_pbm_eco: run once with --record, and commit it
+
+The target did not pass ``--record``, so it was run again with it, and
+the stage's make rule now does. That second run had not ended when this record was written.
+
+Against the frozen database of run 26 (before, from
+``reports/8_write_queue_before.txt`` and run 26's sign-off; after, from
+this run's sign-off):
+
+==============================  ============================  ============================
+Figure                          Run 26 (frozen)               Run 27 (ECO)
+==============================  ============================  ============================
+Setup WNS, func, SS / TT / FF   +13.8 / +118.5 / +175.7 ps    +2.2 / +105.1 / +164.4 ps
+Setup WNS, shift, SS / TT / FF  +796.9 / +880.5 / +923.9 ps   +797.6 / +881.0 / +924.3 ps
+Hold WNS, SS / TT / FF          +11.2 / +14.6 / +6.4 ps       +11.5 / +15.3 / +5.6 ps
+Slew pins over (SS)             2 (338.0 ps)                  0 (worst 300.5 ps)
+Capacitance pins over           0                             0
+Cells placed                    86,102                        86,750
+Cells added / removed           (none)                        754 / 106
+Cells resized / moved           (none)                        3 / 0
+Nets routed again               (none)                        1,098 changed, 86,906 from guides
+Router violations               0                             0
+DRC (judged rules)              0                             0
+Static IR drop, VDD / VSS       1.163% / 1.373%               1.157% / 1.373%
+Power                           169.1 mW                      169.2 mW
+clk skew, SS / FF               56.0 / 51.1 ps                60.2 / 50.2 ps
+==============================  ============================  ============================
+
+The ECO database has no pin over the slew limit, so it passes the
+electrical check that the frozen one fails. Whether the one swap or the
+new routes cleared run 26's two clock-gate enable pins was not examined.
+
+5. Open
+=======
+
+The project's clock-tree check fails on the ECO database::
+
+    FAIL clock trees: clk skew 60.2 ps at SS, over 60 ps
+
+The ECO adds no clock cell, but the stage routes every net again from
+its guides (the workaround for the incremental route's stops of
+``runs/15_eco_route_cause.rst``), and the clock nets' new routes moved
+the skew from 56.0 ps to 60.2 ps. Keeping the clock nets' wires through
+the route, or balancing the leaves again after it, was not tried.
+
+The new paths' setup margin at SS is 2.2 ps, so a further drift of the
+routes can undo it. The cell area that the stage added (754 cells) is
+under the goal of 1,000, but 235 of them are repair buffers, most for the
+wires between the tags and the free path.
+
+6. Views and pictures
+=====================
+
+``make views`` with ``VIEWS_ECO_DATABASE`` at this database built the
+views of both databases; ``scripts/check_views.py`` passed on each
+(``VIEW CHECK PASS``), and the ECO database has the frozen database's
+pins (``same_pins.txt``). Port slack moved by more than 1 ps on up to 551
+of the 716 ports, by at most -21.5 ps (``m_axi_awaddr[9]`` setup at SS),
+because the route of the whole block moved the port nets' wires too
+(``build/views/eco/port_slack.txt``). ``runs/sakai_pbm_eco_routed.png``
+and ``runs/sakai_pbm_eco_area.png`` (the area that holds the new cells,
+cells only) were drawn by ``make eco-image``.

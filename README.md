@@ -16,7 +16,7 @@ at 937.5 MHz (1,066.7 ps), with 22 SRAM macros.
 
 ![Routed layout](runs/sakai_pbm_routed.png)
 
-The picture is run 21's timing ECO database, the one that signs off, drawn by `flow/image.tcl`.
+The picture is run 26's timing ECO database, drawn by `flow/image.tcl`.
 
 The specification is `doc/plan.rst`, the ports, registers and ordering rules
 are in `doc/interface.rst`, and `doc/integration.rst` holds the notes for chip
@@ -25,22 +25,22 @@ run that covers each, and `doc/protocol_models.rst` the two Murphi models.
 
 ## Status
 
-The frozen block signs off from one `make signoff` on a clean checkout.
-Run 21 (`runs/21_clean_signoff.rst`) cloned commit 0c3ea75 with `build/`
-linked to an empty folder and ran `make signoff`: it rebuilt the block
-from the RTL to the timing ECO's GDS, and the whole `signoff run
-signoff/sakai_pbm.toml --record` ended with SIGNOFF PASS, 28 checks
-passed (figures in `runs/signoff.csv`). The target took 4 h 39 min of
-wall time on this machine (8 threads, detailed routes at 14). The
-project's clock-tree, scan-shift and four-state checks pass on that
-database. `make check-targets` fails one item, utilization at the
-floorplan (56.44% in the frozen outline against the specification's 56%),
-which stays in `signoff/pending` as a listed miss, so the target's exit
-status is not zero. Run 24 (`runs/24_clean_rebuild.rst`) ran the same
-target on a clean checkout of commit e5e8100 on a new machine: it gave the
-same route counts and the same sign-off figures, with SIGNOFF PASS, in
-3 h 33 min. Later commits change only the write-queue ECO, the views, the
-pictures and the documents, none of which `make signoff` runs.
+The frozen block signed off from one `make signoff` on a clean checkout
+in run 21 (`runs/21_clean_signoff.rst`, commit 0c3ea75, 4 h 39 min) and
+again, with the same route counts and figures, in run 24
+(`runs/24_clean_rebuild.rst`, commit e5e8100, 3 h 33 min): SIGNOFF PASS,
+28 checks passed, and the project's clock-tree, scan-shift and
+four-state checks passed. Run 26 (`runs/26_clean_rebuild_drift.rst`)
+ran the same target on a clean checkout of commit f9b9f62, with the same
+RTL and frozen scripts, on a new machine. It took 4 h 0 min 35 s, its
+detailed routes drifted from run 24's, and its sign-off run ends SIGNOFF
+FAIL on two clock-gate enable pins 18 ps over the 320 ps slew limit at
+SS, because the timing ECO repairs no slew after its own route. The
+database that exists now is run 26's, so it is not signed off, and the
+item stands in `signoff/pending`. In every run `make check-targets`
+fails one item, utilization at the floorplan (56.44% in the frozen
+outline against the specification's 56%), which is also pending, so the
+target's exit status is not zero.
 
 The RTL is frozen at commit 950c2e7: later RTL changes need a reason from
 a report, a review or a failing test. Its bench of twelve runs passes, and
@@ -66,28 +66,36 @@ in control logic, with the same three survivors as the frozen design,
 after a phase that holds a free behind each of the 16 queue slots in turn
 caught a slot compare stuck at 0. Its netlist patch adds 519 cells and
 removes 106, which `signoff/sakai_pbm_eco_removed.toml` lists as
-exceptions to the frozen placement; the patch on run 21's database removes
-the same 106 cells. The stage's first attempt (run 20,
-`runs/20_write_queue_eco.rst`) packed the patch into one corner of the
-kept area, and its route of the whole block stalled near 1,350 violations.
-The stage now spreads the patch's seeds evenly over the kept area and
-legalizes them with padding: on run 21's database it adds 663 cells (519
-and 144 repair buffers), moves no cell of the signed-off block and leaves
-no new cell against a neighbour. Its route of the whole block then ended
-with 0 violations (run 23, `runs/23_write_queue_eco_routed.rst`), but the
-ECO database misses setup at SS by 27.9 ps on 14 endpoints of new paths
-and has 274 pins over the slew limit and one over capacitance, because
-the new logic was repaired on placement estimates with no margin for the
-routed wires (67 ps of setup shift on the worst new path). The stage now
-repairs the new logic with an 80 ps setup margin and a 30% slew margin,
-keeps resized boundary cells that fit in place, and swaps new cells on
-failing paths to SLVT after the route: on run 24's database (run 25,
-`runs/25_write_queue_eco_margins.rst`) it adds 798 cells and the new paths
-have +57.8 ps of setup on the global route's parasitics. It routed with
-0 violations, but on the extraction setup at SS is -57.3 ps, and -32.3 ps
-(TNS -137.7 ps) after the swap of 20 new cells to SLVT, with a worst path
-read from the reset register's buffer tree into a new cell. The ECO is
-not signed off, and release 1.0 has not been made.
+exceptions to the frozen placement.
+
+Three attempts held the new cells in the kept area beside the free path
+and missed setup at SS after the route: run 20 did not route, run 23
+ended at -27.9 ps and run 25 at -32.3 ps. Run 27
+(`runs/27_write_queue_eco_connections.rst`) found the cause: the frozen
+placement left the write queue's tags and the free path's registers 40
+to 95 um from the kept area, so the check's wires ran up to 119 um. The
+stage now places the new cells among the cells that they connect to,
+takes each reset-tree input from the nearest leaf, repairs the new logic
+again on the global route's parasitics, and after the route swaps cells
+on failing paths to SLVT in place. On run 26's database it adds 754
+cells, moves none, routes with 0 violations, and its sign-off run passes
+every check (setup +2.2 ps at SS, hold +5.6 ps at FF, no slew or
+capacitance pin over, the frozen ports, pins, pin order, outline and
+placement unchanged) except `record`, which needed the ECO's first row in
+`runs/signoff.csv`; a second run with `--record` was started to write it. The project's clock-tree check fails on the
+ECO database by 0.2 ps (`clk` skew 60.2 ps at SS against 60 ps), because
+the stage routes the whole block again from its guides and the clock
+nets' routes moved. That item is listed in the ECO record and here, and
+it is not signed off.
+
+Release 1.0 has not been made. `make signoff` now runs `make handoff`
+(the ECO, its sign-off run and the views of both databases) after the
+frozen sign-off, but no single clean run of it has been made: run 26 was
+`make signoff` of commit f9b9f62, and run 27's ECO and the views were made
+in that checkout afterwards, from commits d3df98a and 4a7d5e0. The views
+of both databases pass `scripts/check_views.py`, and the ECO database has
+the frozen database's pins. `make release` (`signoff run --release`) was
+not run, because items are open on both configurations.
 
 The synthesized netlist has about 66,000 cells against the plan's estimate
 of 48,000, with `APPENDS_PER_CYCLE` at 4. The expander synthesized alone
@@ -98,37 +106,42 @@ and no logic was added or removed to reach a size.
 
 ## Targets and measured results
 
-The following table gives each target of the specification against the
-latest measured figure and the run that produced it. Run 21 is one `make
-signoff` from a clean checkout of commit 0c3ea75 (RTL of commit f6579e3);
-up to its final stage it repeats run 17 exactly. The sign-off figures are
-those of its whole `signoff run`.
+The table gives each target of the specification against the figures of
+three runs. Run 21 is one `make signoff` from a clean checkout of commit
+0c3ea75 (frozen RTL of commit f6579e3), which signed the frozen block
+off, and run 24 repeated it exactly on commit e5e8100. Run 26 is the same
+target on a clean checkout of commit f9b9f62 on a new machine, with the
+same RTL and frozen scripts: its routes drifted from run 24's, and its
+database, the one that exists now and that the views and the ECO were
+made from, misses the slew limit on two pins. Run 27 is the write-queue
+ECO on run 26's database with the scripts of commit d3df98a. The
+sign-off figures are those of each run's whole `signoff run`.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Setup and hold after the clock trees, SS and FF | no negative slack | setup +8.6 ps (SS), hold +13.0 ps (SS) and +8.6 ps (FF) | runs 17 and 21 |
-| Global route overflow | none before detailed routing | 0 | runs 17 and 21 |
-| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | run 21 |
-| Setup, extracted parasitics | no negative slack | func +16.9 ps at SS, +116.5 ps at TT, +168.2 ps at FF; shift +796.7, +880.4 and +923.8 ps; TNS 0 | run 21, signoff |
-| Hold, extracted parasitics | no negative slack | +9.6 ps at SS, +12.6 ps at TT, +8.4 ps at FF (func and shift); TNS 0 | run 21, signoff |
-| Slew and capacitance | within Liberty's limits | no pin over (worst slew 288.6 ps against 320 ps at SS) | run 21, signoff |
-| Standard cells | about 48,000 (limit 96,000) | 67,092 synthesized, 86,147 placed with 12,655 hold cells, ties and port buffers | run 21 |
-| Macros | 22 | 22 | run 21 |
-| SLVT share | at most 25% | 11.3% of synthesized cells | run 21 |
-| Utilization at the floorplan (scan flops) | 56% | 56.44% (listed miss); cells and macros fill 62.7% of the core after the timing ECO | run 21 |
-| Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | run 21 |
-| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 57.6 ps (SS) and 54.1 ps (FF), insertion 313.8 to 371.4 ps (SS); apb_pclk 4.6 ps and up to 97.3 ps | run 21, `make check-clock-trees` |
-| Port register arrival | within 5% of the period or 30 ps of the mean | 27.9 ps (limit 53.3 ps) at SS | run 21, signoff |
-| Hold buffers on macro inputs | recorded | 34 of 5,073 after the clock trees | run 21 |
-| Static IR drop per rail | 2% | 1.164% on VDD, 1.373% on VSS (estimate: abstract macros) | run 21, signoff |
-| Power, workload | recorded | 169.2 mW at TT, 146.9 mW of it in the macros (estimate) | run 21, signoff |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules | run 21, signoff |
-| LVS (connectivity traced from the GDS) | clean | clean | run 21, signoff |
-| Appends a cycle, sustained workload | at least 1.8 | 3.485 | bench run `workload`, commit 9fa6831 |
-| Lines a cycle, sustained workload | at least 0.45 | 0.836 | bench run `workload`, commit 9fa6831 |
-| Head fetch latency without contention | at most 5 cycles | 4 cycles | bench run `workload`, commit 95d3b54 |
-| ECO added cells | under 1,000 | 663 (519 from the netlist patch, 144 repair buffers), 106 removed, none moved | run 23 on run 21's database, placement report |
-| ECO setup and electrical, extracted | as the frozen block | setup -27.9 ps at SS (14 endpoints, TNS -239.6 ps), +165.9 ps at FF; hold +11.4 ps (SS) and +8.0 ps (FF); 274 slew pins and 1 capacitance pin over; routed with 0 violations (not signed off) | run 23, stage report and `signoff-eco` |
+| Target | Specification | Frozen, run 21 | Frozen, run 26 | ECO, run 27 |
+|---|---|---|---|---|
+| Setup and hold after the clock trees, SS and FF | no negative slack | setup +8.6 ps (SS), hold +13.0 ps (SS) and +8.6 ps (FF) | the same | new paths +73.4 ps at SS on placement estimates, +40.9 ps on the global route after its repair; hold +26.6 ps (FF) |
+| Global route overflow | none before detailed routing | 0 | 0 | 0 |
+| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (both routes) | 0 (the route of the whole block) |
+| Setup, extracted parasitics | no negative slack | func +16.9 ps at SS, +116.5 ps at TT, +168.2 ps at FF; shift +796.7, +880.4 and +923.8 ps; TNS 0 | func +13.8, +118.5 and +175.7 ps; shift +796.9, +880.5 and +923.9 ps; TNS 0 | func +2.2 ps at SS, +105.1 ps at TT, +164.4 ps at FF; shift +797.6, +881.0 and +924.3 ps; TNS 0 |
+| Hold, extracted parasitics | no negative slack | +9.6 ps at SS, +12.6 ps at TT, +8.4 ps at FF (func and shift); TNS 0 | +11.2, +14.6 and +6.4 ps; TNS 0 | +11.5, +15.3 and +5.6 ps; TNS 0 |
+| Slew and capacitance | within Liberty's limits | no pin over (worst slew 288.6 ps against 320 ps at SS) | 2 slew pins over at SS (338.0 ps, clock-gate enables; listed miss) | no pin over (worst slew 300.5 ps at SS) |
+| Standard cells | about 48,000 (limit 96,000) | 67,092 synthesized, 86,147 placed with 12,655 hold cells, ties and port buffers | 67,092 synthesized, 86,102 placed | 67,296 synthesized from the patched RTL, 86,750 placed |
+| Macros | 22 | 22 | 22 | 22 |
+| SLVT share | at most 25% | 11.3% of synthesized cells | 11.3% | not measured |
+| Utilization at the floorplan (scan flops) | 56% | 56.44% (listed miss); cells and macros fill 62.7% of the core after the timing ECO | 56.44% (listed miss); 63.1% after the timing ECO | 63.4% after the ECO |
+| Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same | the same (frozen) |
+| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 57.6 ps (SS) and 54.1 ps (FF), insertion 313.8 to 371.4 ps (SS); apb_pclk 4.6 ps and up to 97.3 ps | clk 56.0 ps (SS) and 51.1 ps (FF), insertion 309.5 to 365.5 ps (SS); apb_pclk 4.1 ps and up to 96.8 ps | clk 60.2 ps (SS, 0.2 ps over the limit, listed miss) and 50.2 ps (FF), insertion 313.3 to 373.5 ps (SS); apb_pclk 4.2 ps and up to 96.8 ps |
+| Port register arrival | within 5% of the period or 30 ps of the mean | 27.9 ps (limit 53.3 ps) at SS | 26.4 ps at SS | 33.1 ps, the worst of both modes |
+| Hold buffers on macro inputs | recorded | 34 of 5,073 after the clock trees | the same | no change |
+| Static IR drop per rail | 2% | 1.164% on VDD, 1.373% on VSS (estimate: abstract macros) | 1.163% and 1.373% (estimate) | 1.157% and 1.373% (estimate) |
+| Power, workload | recorded | 169.2 mW at TT, 146.9 mW of it in the macros (estimate) | 169.1 mW (estimate) | 169.2 mW (estimate) |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 | 0 |
+| LVS (connectivity traced from the GDS) | clean | clean | clean | clean |
+| Appends a cycle, sustained workload | at least 1.8 | 3.485 (bench run `workload`, commit 9fa6831) | the same RTL | the same on the patched RTL |
+| Lines a cycle, sustained workload | at least 0.45 | 0.836 (bench run `workload`, commit 9fa6831) | the same RTL | the same on the patched RTL |
+| Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same RTL | the same on the patched RTL |
+| ECO added cells | under 1,000 |  |  | 754 (519 from the netlist patch, 235 repair buffers), 106 removed, 3 resized in place, 0 moved |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (runs 21 and 24) | SIGNOFF FAIL: electrical | SIGNOFF FAIL on `record` alone (no row yet) |
 
 ## Test command
 
@@ -153,7 +166,7 @@ Other targets:
 | `make flow-place` | Synthesis, floorplan and placement under `build/flow/` |
 | `make flow-final` | Clock trees, global and detailed routing, fill and the GDS (`6_final`) |
 | `make flow-eco` | Routed clock balance and timing ECO, refill and GDS (`7_eco`), the database that sign-off reads |
-| `make signoff` | Rebuilds the block to GDS, runs the project checks below on the last stage's database (`7_eco`) and the whole `signoff run`, whose figures it writes to `runs/signoff.csv` |
+| `make signoff` | Rebuilds the block to GDS, runs the project checks below on the last stage's database (`7_eco`) and the whole `signoff run`, whose figures it writes to `runs/signoff.csv`, then `make handoff` |
 | `make handoff` | The write-queue ECO on the last stage's database with its whole `signoff run` (`signoff-eco`), then the views of both databases (`views`) |
 | `make release` | `signoff run --release` on the frozen (`signoff/sakai_pbm.toml`) and the ECO (`signoff/sakai_pbm_eco.toml`) databases, after `make signoff` and `make handoff` |
 | `make scan-shift` | Flushes a pattern through every scan chain of a netlist (`SCAN_DATABASE`) |
