@@ -112,7 +112,11 @@ failed only ``record``::
     error run: runs/signoff.csv has no row for sakai_pbm_eco: run once with --record, and commit it
 
 The target did not pass ``--record``, so it was run again with it, and
-the stage's make rule now does. That second run had not ended when this record was written.
+the stage's make rule now does. The second run ended::
+
+    SIGNOFF PASS sakai_pbm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the same figures, which ``--record`` wrote to ``runs/signoff.csv``.
 
 Against the frozen database of run 26 (before, from
 ``reports/8_write_queue_before.txt`` and run 26's sign-off; after, from

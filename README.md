@@ -82,11 +82,12 @@ cells, moves none, routes with 0 violations, and its sign-off run passes
 every check (setup +2.2 ps at SS, hold +5.6 ps at FF, no slew or
 capacitance pin over, the frozen ports, pins, pin order, outline and
 placement unchanged) except `record`, which needed the ECO's first row in
-`runs/signoff.csv`; a second run with `--record` was started to write it. The project's clock-tree check fails on the
+`runs/signoff.csv`; the second run, with `--record`, ended `SIGNOFF PASS sakai_pbm_eco: 29 passed`. The project's clock-tree check fails on the
 ECO database by 0.2 ps (`clk` skew 60.2 ps at SS against 60 ps), because
 the stage routes the whole block again from its guides and the clock
-nets' routes moved. That item is listed in the ECO record and here, and
-it is not signed off.
+nets' routes moved. That item is listed in `signoff/pending`, and the
+ECO database, made on a frozen database that is not signed off, is
+therefore not signed off either.
 
 Release 1.0 has not been made. `make signoff` now runs `make handoff`
 (the ECO, its sign-off run and the views of both databases) after the
@@ -141,7 +142,7 @@ sign-off figures are those of each run's whole `signoff run`.
 | Lines a cycle, sustained workload | at least 0.45 | 0.836 (bench run `workload`, commit 9fa6831) | the same RTL | the same on the patched RTL |
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same RTL | the same on the patched RTL |
 | ECO added cells | under 1,000 |  |  | 754 (519 from the netlist patch, 235 repair buffers), 106 removed, 3 resized in place, 0 moved |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (runs 21 and 24) | SIGNOFF FAIL: electrical | SIGNOFF FAIL on `record` alone (no row yet) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (runs 21 and 24) | SIGNOFF FAIL: electrical | SIGNOFF PASS, 29 checks (second run, with `--record`) |
 
 ## Test command
 
