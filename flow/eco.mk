@@ -114,6 +114,7 @@ eco-except: $(ECO_FLOW_DIR)/8_1_patch.tcl scripts/eco_except.py
 # ------------------------------------------------------------------
 
 ECO_INPUTS := $(ECO_FLOW_DIR)/8_1_patch.tcl $(ECO_FLOW_DIR)/start.txt flow/eco_change.tcl flow/eco_route.tcl \
+              flow/routed_swaps.tcl \
               $(FLOW_SDC) $(FLOW_COMMON)
 eco_session = ECO_START=$(ECO_START) FLOW_DIR=$(ECO_FLOW_DIR) ECO_STAGE=$(ECO_STAGE) ECO_STOP=$(1) ECO_FROM=$(2) \
     ECO_SEEDS=$(ECO_SEEDS) $(OPENROAD) -log $(ECO_FLOW_DIR)/logs/$(ECO_STAGE)$(if $(1),_$(1))$(if $(2),_$(subst global_route,route,$(2))).log \
@@ -125,9 +126,11 @@ $(ECO_FLOW_DIR)/$(ECO_STAGE)_global_route.odb: $(ECO_INPUTS)
 	$(call eco_session,global_route,)
 
 # The route session writes the routed views, and a last session on its
-# extraction swaps new cells on failing paths to their SLVT twins, which
-# changes no wire, and writes the database, DEF and netlist again.
+# extraction swaps new cells, then signed-off ones, on failing paths or
+# near the slew limit, and late clk leaf buffers, to their SLVT twins,
+# which changes no wire, and writes the database, DEF and netlist again.
 $(ECO_FLOW_DIR)/$(ECO_STAGE).odb: $(ECO_FLOW_DIR)/$(ECO_STAGE)_global_route.odb flow/eco_change.tcl flow/eco_route.tcl \
+                                  flow/routed_swaps.tcl \
                                   $(FLOW_SDC) $(FLOW_COMMON)
 	$(call eco_session,,global_route)
 	$(call eco_session,,routed)

@@ -5,6 +5,7 @@
 source $::env(ROOT)/flow/$::env(BLOCK)/setup.tcl
 source $::env(ROOT)/flow/views.tcl
 source $::env(ROOT)/flow/eco_route.tcl
+source $::env(ROOT)/flow/routed_swaps.tcl
 set threads $::env(THREADS)
 
 # Margins of the new logic's repair, which runs on placement estimates.
@@ -32,102 +33,15 @@ if {$stop ni {"" place global_route} || $from ni {"" global_route routed} || $pa
 }
 
 # ------------------------------------------------------------------
-# Threshold swap of the new cells on the extraction
+# Threshold swaps on the extraction
 # ------------------------------------------------------------------
 
-# The last round runs on the routed database and its extraction. A cell
-# on a path that misses setup at SS, or driving a pin over the slew
-# limit, takes the SLVT twin of its LVT master. Both flavours have the
-# same outline and pins, so no wire changes and the extraction stands.
-# New cells are swapped first. The whole block is routed again from its
-# guides, which moves the signed-off paths too, so combinational cells
-# of the signed-off block on paths that still fail are swapped after
-# them, in place. Registers, macros and clock cells keep their masters.
-proc threshold_swaps {block allowed} {
-    set swaps {}
-    set paths [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 400]
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port]} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {$allowed eq "" || [dict exists $allowed [$inst getName]]} {
-                dict set swaps $inst 1
-            }
-        }
-    }
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    foreach line [split $text "\n"] {
-        if {![regexp {^\s*(\S+/\S+)\s+.*\(VIOLATED\)} $line -> pin_name]} {
-            continue
-        }
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-        if {[llength $pin] != 1} {
-            error "the slew report names pin $pin_name, which the design lacks"
-        }
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        foreach pin $driver {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {$allowed eq "" || [dict exists $allowed [$inst getName]]} {
-                dict set swaps $inst 1
-            }
-        }
-    }
-    set swapped {}
-    foreach inst [dict keys $swaps] {
-        set master [$inst getMaster]
-        if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]] || [$master getType] ne "CORE"} {
-            continue
-        }
-        set on_clock 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                set on_clock 1
-            }
-        }
-        if {$on_clock} {
-            continue
-        }
-        if {[regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin_name]} {
-            set twin [[ord::get_db] findMaster $twin_name]
-            if {$twin ne "NULL"} {
-                $inst swapMaster $twin
-                lappend swapped $inst
-            }
-        }
-    }
-    return $swapped
-}
-
-# A swapped cell on a path that then misses hold at either corner gets
-# its LVT master back.
-proc hold_restores {block swapped} {
-    set restored 0
-    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 400]
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port]} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {![dict exists $swapped [$inst getName]]} {
-                continue
-            }
-            if {[regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {_ASAP7_75t_L} name]} {
-                $inst swapMaster [[ord::get_db] findMaster $name]
-                incr restored
-            }
-        }
-    }
-    return $restored
-}
-
+# The last round runs on the routed database and its extraction
+# (routed_swaps.tcl). New cells are swapped first. The whole block is
+# routed again from its guides, which moves the signed-off paths and the
+# clock nets too, so combinational cells of the signed-off block on paths
+# that still fail are swapped after them, in place, and then the clk leaf
+# buffers whose registers arrive too late.
 if {$from eq "routed"} {
     read_corner_views
     read_db $out/$stage.odb
@@ -146,39 +60,8 @@ if {$from eq "routed"} {
         dict set new_cells $name 1
     }
     close $handle
-    set swapped {}
-    set new_swapped 0
-    set old_swapped 0
-    foreach allowed [list $new_cells ""] {
-        for {set round 0} {$round < 6} {incr round} {
-            set insts [threshold_swaps $block $allowed]
-            if {[llength $insts] == 0} {
-                break
-            }
-            foreach inst $insts {
-                dict set swapped [$inst getName] 1
-                if {[dict exists $new_cells [$inst getName]]} {
-                    incr new_swapped
-                } else {
-                    incr old_swapped
-                }
-            }
-        }
-    }
-    set restored 0
-    for {set round 0} {$round < 6} {incr round} {
-        set count [hold_restores $block $swapped]
-        if {$count == 0} {
-            break
-        }
-        incr restored $count
-    }
-    set total [expr {$new_swapped + $old_swapped}]
-    set report [open $out/reports/${stage}_swaps.txt w]
-    puts $report [format "%-36s %10d" "new cells swapped to SLVT" $new_swapped]
-    puts $report [format "%-36s %10d" "signed-off cells swapped to SLVT" $old_swapped]
-    puts $report [format "%-36s %10d" "swaps undone for hold" $restored]
-    close $report
+    set total [routed_swaps $block clk [list $new_cells ""] $routed_slew_limit_ps $clock_skew_goal_ps \
+                   $out/reports/${stage}_swaps.txt]
     report_corner_slack $out/reports/${stage}_timing.txt
     report_checks -path_delay max -scenes slow -format full_clock_expanded > $out/reports/${stage}_setup.txt
     report_checks -path_delay min -scenes fast -format full_clock_expanded > $out/reports/${stage}_hold.txt

@@ -62,9 +62,13 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW_CO
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/finish.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/finish.tcl
 
+# The route session writes the routed views, and a last session on its
+# extraction swaps cells to their SLVT twins, which changes no wire, and
+# writes the database, DEF and netlist again.
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl \
-                       $(FLOW_SDC) $(FLOW_COMMON)
+                       flow/eco_swaps.tcl flow/routed_swaps.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/7_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(FLOW_DIR)/logs/7_eco_swaps.log flow/eco_swaps.tcl
 
 flow-synth: $(FLOW_DIR)/1_synth.v
 flow-floorplan: $(FLOW_DIR)/2_floorplan.odb

@@ -124,3 +124,14 @@ set eco_cap_margin_pct   10
 # thread count moves paths again, so setup keeps a margin too.
 set eco_hold_margin_ps   20.0
 set eco_setup_margin_ps  10.0
+
+# Threshold swaps on the routed extraction (routed_swaps.tcl), the last
+# round of the timing ECO and of the write-queue ECO. Run 26's route left
+# two clock-gate enables at 338 ps against the 320 ps limit, where runs
+# 21 and 24 had 288.6 ps, so drivers are swapped from 5% under the limit.
+# Run 27's route of the write-queue ECO moved clk skew at SS from 56.0 to
+# 60.2 ps against the plan's 60 ps through one balance leaf of five
+# registers, so late leaves are swapped to bring the skew to 5 ps under
+# the target.
+set routed_slew_limit_ps 304.0
+set clock_skew_goal_ps   55.0
