@@ -834,6 +834,19 @@ Late leaves are left, because moving a leaf up the tree loads the net
 above it and delays its neighbours by about as much as it gains. Only the
 changed clock nets are routed again.
 
+The timing ECO and the write-queue ECO both route the whole block again
+from its guides, and that route moves clock wires too: run 27's route of
+the write-queue ECO took one balance leaf of five registers 8 ps past the
+rest and ``clk`` skew at SS from 56.0 to 60.2 ps. The last session of each
+routed stage therefore reads the extraction and gives each leaf buffer
+whose registers arrive more than 55 ps after the earliest register its
+SLVT twin, which has the same outline and pins, so that no wire changes,
+until the spread is within 55 ps or no late leaf has an LVT buffer left.
+Where a corner's setup or hold slack then falls below zero, every such
+swap is undone. The same session gives the drivers of pins over 304 ps
+(5% under the slew limit) their SLVT twins, since run 26's route left two
+clock-gate enables at 338 ps.
+
 12 Power
 ========
 

@@ -1,0 +1,145 @@
+.. ------------------------------------------------------------------
+.. 28_routed_swaps.rst    Threshold swaps after the routed stages' route
+.. ------------------------------------------------------------------
+
+=================================================
+Run 28: threshold swaps after the routed stages
+=================================================
+
+1. What was open
+================
+
+Two items were open after runs 26 and 27, both left by a route from
+guides that runs after the stage's last repair:
+
+- Run 26's timing ECO (``7_eco``) routed the whole block again and left
+  two clock-gate enables over the 320 ps slew limit at SS, where runs 21
+  and 24 had 288.6 ps (sign-off, electrical)::
+
+      slew/func/SS  2 pins over; worst u_line_path.g_tag[9].u_gate.u_icg/ENA
+                    0.338 ns (at most 0.32), u_line_path.u_lane3.g_slot[9].u_gate.u_icg/ENA
+                    0.3378 ns (at most 0.32)
+
+- Run 27's write-queue ECO routed the whole block again and took ``clk``
+  skew at SS from 56.0 to 60.2 ps against the plan's 60 ps
+  (``make check-clock-trees``).
+
+2. Diagnosis
+============
+
+Both were read on the routed databases and their extraction in
+OpenROAD sessions of 4 threads (scripts not kept):
+
+- Both enables sit on one net, ``u_line_path.g_tag[9].u_gate.enable``,
+  driven by ``_071701_`` (AND3x1, LVT) at (95, 61) um with loads at
+  (116, 47), (116, 43) and (94, 49) um: 22.9 fF of wire and 24.3 fF in
+  all. The driver's output slew is 318.4 ps and the far pins read
+  338.0 ps, the figure that sign-off gives. The path has +569.7 ps of
+  setup, so only the slew is short.
+- Of 15,290 register clock pins on run 27's database, the five driven by
+  one balance leaf, ``leaf_balance9351`` (BUFx4, LVT), arrive at 370.0 to
+  373.5 ps at SS; the next latest leaf ends at 365.3 ps and the earliest
+  register at 313.3 ps. Without that leaf the spread is 52.0 ps.
+
+Neither stage repairs anything after its route, and neither fix needs a
+new wire: each LVT cell of the kit has an SLVT twin with the same outline
+and pins.
+
+3. Fix
+======
+
+Commit ed4d6cb adds ``flow/routed_swaps.tcl`` and makes it the last
+session of both routed stages (``flow/eco_swaps.tcl`` for the timing ECO,
+the ``routed`` session of ``flow/eco_change.tcl`` for the write-queue
+ECO). On the extraction it:
+
+- swaps the drivers of pins over 304 ps (5% under the limit) and the
+  cells on paths that miss setup at SS to their SLVT twins, the ECO's new
+  cells first, and gives back the LVT master to a swapped cell on a path
+  that then misses hold;
+- swaps each ``clk`` leaf buffer whose registers arrive more than 55 ps
+  after the earliest register to its SLVT twin, until the spread is
+  within 55 ps, and undoes those swaps if a corner's setup or hold slack
+  falls below zero;
+- writes the database, DEF and netlist again when a master changed. The
+  extraction stands, since no wire changes.
+
+Trial on copies of the two databases (4 threads each, results not kept):
+
+=========================================  ==============  ==============
+Item                                       Run 26 7_eco    Run 27 ECO
+=========================================  ==============  ==============
+Cells swapped for slew or setup            1               0
+Pins over 304 ps after the swaps           0               0
+``clk`` leaf buffers swapped               1               1
+``clk`` skew at SS before / after (ps)     56.0 / 53.5     60.2 / 52.1
+Setup SS before / after (ps)               +13.8 / +13.8   +2.0 / +2.0
+Hold SS before / after (ps)                +11.2 / +6.0    +11.5 / +11.5
+Hold FF before / after (ps)                +6.4 / +6.4     +5.6 / +5.6
+=========================================  ==============  ==============
+
+4. Run 28
+=========
+
+Run 28 is the new session on run 26's routed ``7_eco`` in the clean
+checkout of run 26, pulled to commit ed4d6cb, and then ``make signoff``
+there. The stages up to ``6_final`` and the route session of ``7_eco``
+were not run again: their scripts did not change in content, only
+``flow/sakai_pbm/setup.tcl`` gained the two swap settings, so their
+outputs were marked up to date (``make -t``). The swap session took
+3 min 23 s (02:40:19 to 02:43:42, 8 threads); the sign-off run 1,235 s.
+
+The session swapped ``_071701_`` to AND3x1 SLVT and the leaf buffer
+``clkbuf_leaf_669_clk_root3553_regs`` to BUFx8 SLVT::
+
+    cells swapped to SLVT (set 1)                         1
+    swaps undone for hold                                 0
+    pins over 304 ps after the swaps                      0
+    clk leaf buffers swapped to SLVT                      1
+    clk leaf swaps undone for slack                       0
+    clk skew at SS before (ps)                         56.0
+    clk skew at SS after (ps)                          53.5
+
+Sign-off (``signoff run signoff/sakai_pbm.toml --record``)::
+
+    SIGNOFF PASS sakai_pbm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ==============  ==============
+Item (sign-off unless named)           Run 26          Run 28
+=====================================  ==============  ==============
+Setup func SS / TT / FF (ps)           +13.8 / +118.5  +13.6 / +122.4
+                                       / +175.7        / +177.2
+Setup shift SS / TT / FF (ps)          +796.9 /        +796.9 /
+                                       +880.5 / +923.9 +880.5 / +923.9
+TNS, every mode and corner             0               0
+Hold SS / TT / FF (ps)                 +11.2 / +14.6   +6.0 / +9.9
+                                       / +6.4          / +6.4
+Slew at SS, worst                      338.0 ps (2     298.0 ps (0
+                                       over 320)       over)
+Capacitance, worst                     20.51 fF        20.51 fF
+DRC deck / router violations           0 / 0           0 / 0
+IR drop VDD / VSS                      1.163 / 1.373%  1.163 / 1.373%
+Power (TT, workload)                   169.1 mW        169.1 mW
+clk skew SS / FF (check-clock-trees)   56.0 / 51.1 ps  53.5 / 49.4 ps
+clk insertion SS / FF                  365.5 / 235.5   363.0 / 233.8
+apb_pclk skew SS / FF                  4.1 / 4.1 ps    4.1 / 4.1 ps
+Port skew clk, SS, worst mode         26.4 ps         26.5 ps
+Verdict                                FAIL            PASS
+=====================================  ==============  ==============
+
+The worst setup path at SS is ``m_axi_wready`` to
+``u_line_path.u_lane0.u_w_gate.u_icg/ENA`` (+13.6 ps), and the worst hold
+path at SS ``line_data[8]`` to the scan input of
+``u_line_path.u_lane0.g_slot[10].slot_data[18]`` (+6.0 ps): that leaf
+buffer's registers now launch about 2.5 ps earlier. The project's checks
+in the same ``make signoff``: ``check-clock-trees`` passes (12 of 12),
+``scan-shift`` passes (15,435 flops in 8 chains), ``four-state`` passes,
+and ``check-targets`` fails utilization at the floorplan, 56.44% against
+56%, as before.
+
+The routed picture (``runs/sakai_pbm_routed.png``) is run 26's database;
+run 28 changed two masters and no wire or place.
+
+This database was not made by one ``make signoff`` from an empty
+``build/``: it is run 26's route with the new last session. The
+``make signoff`` of run 28 goes on to the write-queue ECO on it.

@@ -35,9 +35,15 @@ ran the same target on a clean checkout of commit f9b9f62, with the same
 RTL and frozen scripts, on a new machine. It took 4 h 0 min 35 s, its
 detailed routes drifted from run 24's, and its sign-off run ends SIGNOFF
 FAIL on two clock-gate enable pins 18 ps over the 320 ps slew limit at
-SS, because the timing ECO repairs no slew after its own route. The
-database that exists now is run 26's, so it is not signed off, and the
-item stands in `signoff/pending`. In every run `make check-targets`
+SS, because the timing ECO repaired no slew after its own route. The
+timing ECO now ends with a session on its extraction that swaps the
+drivers of pins near the slew limit, and late clock leaf buffers, to
+their SLVT twins, which changes no wire (commit ed4d6cb). Run 28
+(`runs/28_routed_swaps.rst`) ran that session on run 26's routed database
+and then `make signoff`: SIGNOFF PASS, 28 checks, worst slew 298.0 ps at
+SS, and the project's clock-tree, scan-shift and four-state checks pass.
+Run 28 is not one `make signoff` from an empty `build/`: the stages up to
+the timing ECO's route are run 26's. In every run `make check-targets`
 fails one item, utilization at the floorplan (56.44% in the frozen
 outline against the specification's 56%), which is also pending, so the
 target's exit status is not zero.
