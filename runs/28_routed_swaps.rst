@@ -6,6 +6,10 @@
 Run 28: threshold swaps after the routed stages
 =================================================
 
+Run 28 is one ``make signoff`` in the clean checkout of run 26, after the
+new last session of the timing ECO on run 26's routed database. Both the
+frozen and the write-queue ECO databases end with SIGNOFF PASS.
+
 1. What was open
 ================
 
@@ -141,5 +145,100 @@ The routed picture (``runs/sakai_pbm_routed.png``) is run 26's database;
 run 28 changed two masters and no wire or place.
 
 This database was not made by one ``make signoff`` from an empty
-``build/``: it is run 26's route with the new last session. The
-``make signoff`` of run 28 goes on to the write-queue ECO on it.
+``build/``: it is run 26's route with the new last session.
+
+5. Write-queue ECO in the same make signoff
+===========================================
+
+The ``make signoff`` of run 28 went on to ``make handoff``: the
+write-queue ECO on the database above (scripts of commit ed4d6cb), its
+sign-off run, and the views of both databases. Its start differs from
+run 27's by the two swapped masters, and every step up to the route
+repeated run 27's figures: 754 cells added (519 from the netlist patch,
+235 repair buffers), 106 removed, 2 resized in place, 0 moved, 79 cells
+with pins reconnected, 1,098 nets with new global routes; new paths
++40.9 ps at SS on the global route after its repair. The route of the
+whole block from its guides (14 threads, 1 h 10 min 36 s, peak 35.3 GB)
+went 33131, 5288, 3829, 92, 6, 6 and 0 violations, as in run 27.
+
+The last session found no cell to swap for slew or setup and one late
+leaf, the same one as in the trial::
+
+    cells swapped to SLVT (set 1)                         0
+    cells swapped to SLVT (set 2)                         0
+    swaps undone for hold                                 0
+    pins over 304 ps after the swaps                      0
+    clk leaf buffers swapped to SLVT                      1
+    clk leaf swaps undone for slack                       0
+    clk skew at SS before (ps)                         60.2
+    clk skew at SS after (ps)                          52.1
+    leaf leaf_balance9351 BUFx4_ASAP7_75t_SL
+
+Sign-off (``signoff run signoff/sakai_pbm_eco.toml --record``)::
+
+    SIGNOFF PASS sakai_pbm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================================  ==============  ==============
+Item (sign-off unless named)           Run 27          Run 28 ECO
+=====================================  ==============  ==============
+Setup func SS / TT / FF (ps)           +2.2 / +105.1   +3.8 / +103.7
+                                       / +164.4        / +164.5
+Setup shift SS / TT / FF (ps)          +797.6 /        +797.6 /
+                                       +881.0 / +924.3 +881.0 / +924.3
+TNS, every mode and corner             0               0
+Hold SS / TT / FF (ps)                 +11.5 / +15.3   +6.8 / +10.5
+                                       / +5.6          / +5.6
+Slew at SS, worst                      300.5 ps        300.5 ps
+DRC deck / router violations           0 / 0           0 / 0
+IR drop VDD / VSS                      1.157 / 1.373%  1.157 / 1.373%
+Power (TT, workload)                   169.2 mW        169.2 mW
+Cells added / removed / resized /      754 / 106 / 3   754 / 106 / 3
+moved (sign-off's count)               / 0             / 0
+clk skew SS / FF (check-clock-trees)   60.2 / 50.2 ps  52.1 / 49.0 ps
+clk insertion SS / FF                  373.5 / not     365.4 / 234.1
+                                       recorded
+apb_pclk skew SS / FF                  4.2 / 4.1 ps    4.2 / 4.1 ps
+Port skew clk, worst mode              33.1 ps         25.5 ps
+Frozen ports, pins, pin order,         0 changes       0 changes
+outline, placement
+Verdict                                PASS            PASS
+=====================================  ==============  ==============
+
+The worst setup figure at SS is the output path from
+``u_core_reset_sync.released`` to ``m_axi_awvalid`` (+3.8 ps); the worst
+internal path is ``u_bank3.a1_op[0]`` to ``u_bank3.a1_hit_a2`` (+10.7 ps).
+The worst hold path at SS is the same scan hop as on the frozen database
+(+6.8 ps), and at FF ``u_bank0.a3_index[0]`` to the scan input of
+``line_data[688]`` (+5.6 ps). The project's checks on the ECO database:
+``check-clock-trees`` passes (12 of 12), ``scan-shift`` passes (15,435
+flops in 8 chains).
+
+``make views`` then built the views of both databases: ``VIEW CHECK
+PASS`` on each, and the ECO database has the frozen database's pins. Port
+slack under the hand-off SDC moved by more than 1 ps on 80 to 563 of the
+716 ports, by at most -16.4 ps (``m_axi_awvalid`` setup, func, SS),
+against -21.5 ps (``m_axi_awaddr[9]``) in run 27, whose late leaf drove
+the address registers.
+
+``runs/sakai_pbm_eco_routed.png`` and ``runs/sakai_pbm_eco_area.png``
+were drawn again by ``make eco-image`` and came out byte for byte as run
+27's.
+
+6. Time and what stays open
+===========================
+
+The script of run 28 ran from 02:40:19 to 05:28:33 (2 h 48 min 14 s):
+the swap session, the GDS, the project's checks and the sign-off run of
+the frozen database (20 min 35 s of sign-off), the ECO (patch and global
+route 10 min, route 1 h 11 min, last session, GDS), its checks and
+sign-off run, and the views. ``make signoff`` ends with exit status 2,
+because ``check-targets`` fails utilization (pending).
+
+- Both configurations sign off, but not from one ``make signoff`` on an
+  empty ``build/``: the frozen stages up to the timing ECO's route are
+  run 26's. A clean run of the whole target (about 7 h by runs 26 and 28)
+  is still to be made, and release 1.0 waits for it.
+- The utilization item stays pending; no attempt to reduce it has been
+  made since the outline was frozen.
+- The ECO's output setup margin at SS is 3.8 ps.
+- ``signoff run --release`` was not run.

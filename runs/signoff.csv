@@ -26,8 +26,8 @@ sakai_pbm_eco,exceptions,17
 sakai_pbm_eco,hold_slack_ns,0.005618
 sakai_pbm_eco,max_delays_ns,1.0667
 sakai_pbm_eco,period_ns,1.0667
-sakai_pbm_eco,power_mw,169.182
-sakai_pbm_eco,setup_slack_ns,0.002179
+sakai_pbm_eco,power_mw,169.184
+sakai_pbm_eco,setup_slack_ns,0.003772
 sakai_pbm_eco,synth_cells,67296
 sakai_pbm_eco,timed_endpoints,66847
 sakai_pbm_eco,wire_length_um,727262

@@ -16,7 +16,8 @@ at 937.5 MHz (1,066.7 ps), with 22 SRAM macros.
 
 ![Routed layout](runs/sakai_pbm_routed.png)
 
-The picture is run 26's timing ECO database, drawn by `flow/image.tcl`.
+The picture is run 26's timing ECO database, drawn by `flow/image.tcl`;
+run 28 changed two of its masters and no wire or place.
 
 The specification is `doc/plan.rst`, the ports, registers and ordering rules
 are in `doc/interface.rst`, and `doc/integration.rst` holds the notes for chip
@@ -83,26 +84,24 @@ to 95 um from the kept area, so the check's wires ran up to 119 um. The
 stage now places the new cells among the cells that they connect to,
 takes each reset-tree input from the nearest leaf, repairs the new logic
 again on the global route's parasitics, and after the route swaps cells
-on failing paths to SLVT in place. On run 26's database it adds 754
-cells, moves none, routes with 0 violations, and its sign-off run passes
-every check (setup +2.2 ps at SS, hold +5.6 ps at FF, no slew or
-capacitance pin over, the frozen ports, pins, pin order, outline and
-placement unchanged) except `record`, which needed the ECO's first row in
-`runs/signoff.csv`; the second run, with `--record`, ended `SIGNOFF PASS sakai_pbm_eco: 29 passed`. The project's clock-tree check fails on the
-ECO database by 0.2 ps (`clk` skew 60.2 ps at SS against 60 ps), because
-the stage routes the whole block again from its guides and the clock
-nets' routes moved. That item is listed in `signoff/pending`, and the
-ECO database, made on a frozen database that is not signed off, is
-therefore not signed off either.
+on failing paths or near the slew limit, and late clock leaf buffers, to
+SLVT in place. Run 27's route of the whole block took `clk` skew to
+60.2 ps against 60 ps through one balance leaf of five registers; the
+leaf swap of commit ed4d6cb brings it to 52.1 ps. In run 28 the stage, on
+run 28's frozen database, adds 754 cells, moves none, routes with 0
+violations, and its sign-off run ends `SIGNOFF PASS sakai_pbm_eco: 29
+passed` (setup +3.8 ps at SS, hold +5.6 ps at FF, no slew or capacitance
+pin over, the frozen ports, pins, pin order, outline and placement
+unchanged); the project's clock-tree and scan-shift checks pass on it.
 
-Release 1.0 has not been made. `make signoff` now runs `make handoff`
-(the ECO, its sign-off run and the views of both databases) after the
-frozen sign-off, but no single clean run of it has been made: run 26 was
-`make signoff` of commit f9b9f62, and run 27's ECO and the views were made
-in that checkout afterwards, from commits d3df98a and 4a7d5e0. The views
-of both databases pass `scripts/check_views.py`, and the ECO database has
-the frozen database's pins. `make release` (`signoff run --release`) was
-not run, because items are open on both configurations.
+Release 1.0 has not been made. Both configurations end with SIGNOFF PASS
+in run 28, but not from one `make signoff` on an empty `build/`: the
+frozen stages up to the timing ECO's route are run 26's, and the whole
+target from an empty `build/` takes about 7 h (runs 26 and 28). The
+views of both databases were built by run 28 and pass
+`scripts/check_views.py`, and the ECO database has the frozen database's
+pins. `make release` (`signoff run --release`) was not run, because the
+utilization item is open and no clean run of the whole target exists.
 
 The synthesized netlist has about 66,000 cells against the plan's estimate
 of 48,000, with `APPENDS_PER_CYCLE` at 4. The expander synthesized alone
@@ -114,31 +113,32 @@ and no logic was added or removed to reach a size.
 ## Targets and measured results
 
 The table gives each target of the specification against the figures of
-three runs. Run 21 is one `make signoff` from a clean checkout of commit
+two runs. Run 21 is one `make signoff` from a clean checkout of commit
 0c3ea75 (frozen RTL of commit f6579e3), which signed the frozen block
-off, and run 24 repeated it exactly on commit e5e8100. Run 26 is the same
-target on a clean checkout of commit f9b9f62 on a new machine, with the
-same RTL and frozen scripts: its routes drifted from run 24's, and its
-database, the one that exists now and that the views and the ECO were
-made from, misses the slew limit on two pins. Run 27 is the write-queue
-ECO on run 26's database with the scripts of commit d3df98a. The
-sign-off figures are those of each run's whole `signoff run`.
+off, and run 24 repeated it exactly on commit e5e8100. Run 28
+(`runs/28_routed_swaps.rst`) is `make signoff` of commit ed4d6cb in the
+checkout of run 26 (commit f9b9f62, whose routes drifted from run 24's):
+the timing ECO's new last session ran on run 26's routed database, and
+the target then signed it off, took the write-queue ECO on it, signed
+that off and built the views of both. The databases that exist now are
+run 28's. The sign-off figures are those of each run's whole
+`signoff run`.
 
-| Target | Specification | Frozen, run 21 | Frozen, run 26 | ECO, run 27 |
+| Target | Specification | Frozen, run 21 | Frozen, run 28 | ECO, run 28 |
 |---|---|---|---|---|
-| Setup and hold after the clock trees, SS and FF | no negative slack | setup +8.6 ps (SS), hold +13.0 ps (SS) and +8.6 ps (FF) | the same | new paths +73.4 ps at SS on placement estimates, +40.9 ps on the global route after its repair; hold +26.6 ps (FF) |
+| Setup and hold after the clock trees, SS and FF | no negative slack | setup +8.6 ps (SS), hold +13.0 ps (SS) and +8.6 ps (FF) | the same as run 21 (run 26's stages) | new paths +73.4 ps at SS on placement estimates, +40.9 ps on the global route after its repair; hold +26.6 ps (FF) |
 | Global route overflow | none before detailed routing | 0 | 0 | 0 |
-| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (both routes) | 0 (the route of the whole block) |
-| Setup, extracted parasitics | no negative slack | func +16.9 ps at SS, +116.5 ps at TT, +168.2 ps at FF; shift +796.7, +880.4 and +923.8 ps; TNS 0 | func +13.8, +118.5 and +175.7 ps; shift +796.9, +880.5 and +923.9 ps; TNS 0 | func +2.2 ps at SS, +105.1 ps at TT, +164.4 ps at FF; shift +797.6, +881.0 and +924.3 ps; TNS 0 |
-| Hold, extracted parasitics | no negative slack | +9.6 ps at SS, +12.6 ps at TT, +8.4 ps at FF (func and shift); TNS 0 | +11.2, +14.6 and +6.4 ps; TNS 0 | +11.5, +15.3 and +5.6 ps; TNS 0 |
-| Slew and capacitance | within Liberty's limits | no pin over (worst slew 288.6 ps against 320 ps at SS) | 2 slew pins over at SS (338.0 ps, clock-gate enables; listed miss) | no pin over (worst slew 300.5 ps at SS) |
+| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (both routes, run 26's) | 0 (the route of the whole block) |
+| Setup, extracted parasitics | no negative slack | func +16.9 ps at SS, +116.5 ps at TT, +168.2 ps at FF; shift +796.7, +880.4 and +923.8 ps; TNS 0 | func +13.6, +122.4 and +177.2 ps; shift +796.9, +880.5 and +923.9 ps; TNS 0 | func +3.8 ps at SS (output to `m_axi_awvalid`), +103.7 ps at TT, +164.5 ps at FF; shift +797.6, +881.0 and +924.3 ps; TNS 0 |
+| Hold, extracted parasitics | no negative slack | +9.6 ps at SS, +12.6 ps at TT, +8.4 ps at FF (func and shift); TNS 0 | +6.0, +9.9 and +6.4 ps; TNS 0 | +6.8, +10.5 and +5.6 ps; TNS 0 |
+| Slew and capacitance | within Liberty's limits | no pin over (worst slew 288.6 ps against 320 ps at SS) | no pin over (worst slew 298.0 ps at SS, after one driver swapped to SLVT) | no pin over (worst slew 300.5 ps at SS) |
 | Standard cells | about 48,000 (limit 96,000) | 67,092 synthesized, 86,147 placed with 12,655 hold cells, ties and port buffers | 67,092 synthesized, 86,102 placed | 67,296 synthesized from the patched RTL, 86,750 placed |
 | Macros | 22 | 22 | 22 | 22 |
-| SLVT share | at most 25% | 11.3% of synthesized cells | 11.3% | not measured |
+| SLVT share | at most 25% | 11.3% of synthesized cells | 10.8% of placed cells at placement | not measured |
 | Utilization at the floorplan (scan flops) | 56% | 56.44% (listed miss); cells and macros fill 62.7% of the core after the timing ECO | 56.44% (listed miss); 63.1% after the timing ECO | 63.4% after the ECO |
 | Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same | the same (frozen) |
-| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 57.6 ps (SS) and 54.1 ps (FF), insertion 313.8 to 371.4 ps (SS); apb_pclk 4.6 ps and up to 97.3 ps | clk 56.0 ps (SS) and 51.1 ps (FF), insertion 309.5 to 365.5 ps (SS); apb_pclk 4.1 ps and up to 96.8 ps | clk 60.2 ps (SS, 0.2 ps over the limit, listed miss) and 50.2 ps (FF), insertion 313.3 to 373.5 ps (SS); apb_pclk 4.2 ps and up to 96.8 ps |
-| Port register arrival | within 5% of the period or 30 ps of the mean | 27.9 ps (limit 53.3 ps) at SS | 26.4 ps at SS | 33.1 ps, the worst of both modes |
+| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 57.6 ps (SS) and 54.1 ps (FF), insertion 313.8 to 371.4 ps (SS); apb_pclk 4.6 ps and up to 97.3 ps | clk 53.5 ps (SS) and 49.4 ps (FF), insertion 309.5 to 363.0 ps (SS); apb_pclk 4.1 ps and up to 96.8 ps | clk 52.1 ps (SS) and 49.0 ps (FF), insertion 313.3 to 365.4 ps (SS); apb_pclk 4.2 ps and up to 96.8 ps |
+| Port register arrival | within 5% of the period or 30 ps of the mean | 27.9 ps (limit 53.3 ps) at SS | 26.5 ps at SS, the worst of both modes | 25.5 ps at SS, the worst of both modes |
 | Hold buffers on macro inputs | recorded | 34 of 5,073 after the clock trees | the same | no change |
 | Static IR drop per rail | 2% | 1.164% on VDD, 1.373% on VSS (estimate: abstract macros) | 1.163% and 1.373% (estimate) | 1.157% and 1.373% (estimate) |
 | Power, workload | recorded | 169.2 mW at TT, 146.9 mW of it in the macros (estimate) | 169.1 mW (estimate) | 169.2 mW (estimate) |
@@ -147,8 +147,8 @@ sign-off figures are those of each run's whole `signoff run`.
 | Appends a cycle, sustained workload | at least 1.8 | 3.485 (bench run `workload`, commit 9fa6831) | the same RTL | the same on the patched RTL |
 | Lines a cycle, sustained workload | at least 0.45 | 0.836 (bench run `workload`, commit 9fa6831) | the same RTL | the same on the patched RTL |
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same RTL | the same on the patched RTL |
-| ECO added cells | under 1,000 |  |  | 754 (519 from the netlist patch, 235 repair buffers), 106 removed, 3 resized in place, 0 moved |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (runs 21 and 24) | SIGNOFF FAIL: electrical | SIGNOFF PASS, 29 checks (second run, with `--record`) |
+| ECO added cells | under 1,000 |  |  | 754 (519 from the netlist patch, 235 repair buffers), 106 removed, 3 resized in place (one a clock leaf buffer swapped to SLVT after the route), 0 moved |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (runs 21 and 24) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 
 ## Test command
 
@@ -163,7 +163,7 @@ placed database.
 
 Other targets:
 
-| Target | What it does |
+Frozen, run 28 | ECO, run 28 |
 |---|---|
 | `make bench` | Builds the Verilator bench and runs its twelve runs |
 | `make four-state` | Icarus run: no control output unknown after either reset |
