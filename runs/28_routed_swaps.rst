@@ -238,7 +238,14 @@ because ``check-targets`` fails utilization (pending).
   empty ``build/``: the frozen stages up to the timing ECO's route are
   run 26's. A clean run of the whole target (about 7 h by runs 26 and 28)
   is still to be made, and release 1.0 waits for it.
-- The utilization item stays pending; no attempt to reduce it has been
-  made since the outline was frozen.
+- The utilization item stays pending. The check holds the floorplan to
+  56% within a site and a row in both directions, and the outline is
+  frozen, so the figure follows the synthesized area alone. Two
+  synthesis trials of the frozen RTL (Yosys, results not kept) measured
+  that area: ABC's delay target at 1,000 ps in place of 900 ps gave the
+  same netlist (67,114 cells, 9,453.6 um2), and the kit's ``xp`` cells
+  allowed gave 66,435 cells and 8,272.8 um2 (12.5% less), which would put
+  the floorplan near 53%, as far under the figure as it is now over.
+  Neither was taken into the flow.
 - The ECO's output setup margin at SS is 3.8 ps.
 - ``signoff run --release`` was not run.
