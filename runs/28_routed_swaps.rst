@@ -248,4 +248,8 @@ because ``check-targets`` fails utilization (pending).
   the floorplan near 53%, as far under the figure as it is now over.
   Neither was taken into the flow.
 - The ECO's output setup margin at SS is 3.8 ps.
-- ``signoff run --release`` was not run.
+- ``make release`` ran after run 28, in the same checkout at commit
+  34a4699 (05:33 to 06:26): ``SIGNOFF PASS sakai_pbm: 29 passed`` and
+  ``SIGNOFF PASS sakai_pbm_eco: 30 passed`` under the release bars.
+  Release 1.0 was not declared, because the databases do not come from
+  one ``make signoff`` on an empty ``build/``.

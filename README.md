@@ -100,8 +100,11 @@ frozen stages up to the timing ECO's route are run 26's, and the whole
 target from an empty `build/` takes about 7 h (runs 26 and 28). The
 views of both databases were built by run 28 and pass
 `scripts/check_views.py`, and the ECO database has the frozen database's
-pins. `make release` (`signoff run --release`) was not run, because the
-utilization item is open and no clean run of the whole target exists.
+pins. `make release` (`signoff run --release` on both configurations)
+was run on run 28's databases: `SIGNOFF PASS sakai_pbm: 29 passed` and
+`SIGNOFF PASS sakai_pbm_eco: 30 passed`. Release 1.0 still waits for one
+`make signoff` of the whole target on an empty `build/`, and the
+utilization item of the project's target check stays open.
 
 The synthesized netlist has about 66,000 cells against the plan's estimate
 of 48,000, with `APPENDS_PER_CYCLE` at 4. The expander synthesized alone
