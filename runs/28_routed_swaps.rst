@@ -108,28 +108,24 @@ Sign-off (``signoff run signoff/sakai_pbm.toml --record``)::
 
     SIGNOFF PASS sakai_pbm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-=====================================  ==============  ==============
-Item (sign-off unless named)           Run 26          Run 28
-=====================================  ==============  ==============
-Setup func SS / TT / FF (ps)           +13.8 / +118.5  +13.6 / +122.4
-                                       / +175.7        / +177.2
-Setup shift SS / TT / FF (ps)          +796.9 /        +796.9 /
-                                       +880.5 / +923.9 +880.5 / +923.9
-TNS, every mode and corner             0               0
-Hold SS / TT / FF (ps)                 +11.2 / +14.6   +6.0 / +9.9
-                                       / +6.4          / +6.4
-Slew at SS, worst                      338.0 ps (2     298.0 ps (0
-                                       over 320)       over)
-Capacitance, worst                     20.51 fF        20.51 fF
-DRC deck / router violations           0 / 0           0 / 0
-IR drop VDD / VSS                      1.163 / 1.373%  1.163 / 1.373%
-Power (TT, workload)                   169.1 mW        169.1 mW
-clk skew SS / FF (check-clock-trees)   56.0 / 51.1 ps  53.5 / 49.4 ps
-clk insertion SS / FF                  365.5 / 235.5   363.0 / 233.8
-apb_pclk skew SS / FF                  4.1 / 4.1 ps    4.1 / 4.1 ps
-Port skew clk, SS, worst mode         26.4 ps         26.5 ps
-Verdict                                FAIL            PASS
-=====================================  ==============  ==============
+====================================  ========================  ========================
+Item (sign-off unless named)          Run 26                    Run 28
+====================================  ========================  ========================
+Setup func SS / TT / FF (ps)          +13.8 / +118.5 / +175.7   +13.6 / +122.4 / +177.2
+Setup shift SS / TT / FF (ps)         +796.9 / +880.5 / +923.9  +796.9 / +880.5 / +923.9
+TNS, every mode and corner            0                         0
+Hold SS / TT / FF (ps)                +11.2 / +14.6 / +6.4      +6.0 / +9.9 / +6.4
+Slew at SS, worst                     338.0 ps (2 over 320)     298.0 ps (0 over)
+Capacitance, worst                    20.51 fF                  20.51 fF
+DRC deck / router violations          0 / 0                     0 / 0
+IR drop VDD / VSS                     1.163 / 1.373%            1.163 / 1.373%
+Power (TT, workload)                  169.1 mW                  169.1 mW
+clk skew SS / FF (check-clock-trees)  56.0 / 51.1 ps            53.5 / 49.4 ps
+clk insertion SS / FF (ps)            365.5 / 235.5             363.0 / 233.8
+apb_pclk skew SS / FF                 4.1 / 4.1 ps              4.1 / 4.1 ps
+Port skew clk, SS, worst mode         26.4 ps                   26.5 ps
+Verdict                               FAIL                      PASS
+====================================  ========================  ========================
 
 The worst setup path at SS is ``m_axi_wready`` to
 ``u_line_path.u_lane0.u_w_gate.u_icg/ENA`` (+13.6 ps), and the worst hold
@@ -178,31 +174,25 @@ Sign-off (``signoff run signoff/sakai_pbm_eco.toml --record``)::
 
     SIGNOFF PASS sakai_pbm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-=====================================  ==============  ==============
-Item (sign-off unless named)           Run 27          Run 28 ECO
-=====================================  ==============  ==============
-Setup func SS / TT / FF (ps)           +2.2 / +105.1   +3.8 / +103.7
-                                       / +164.4        / +164.5
-Setup shift SS / TT / FF (ps)          +797.6 /        +797.6 /
-                                       +881.0 / +924.3 +881.0 / +924.3
-TNS, every mode and corner             0               0
-Hold SS / TT / FF (ps)                 +11.5 / +15.3   +6.8 / +10.5
-                                       / +5.6          / +5.6
-Slew at SS, worst                      300.5 ps        300.5 ps
-DRC deck / router violations           0 / 0           0 / 0
-IR drop VDD / VSS                      1.157 / 1.373%  1.157 / 1.373%
-Power (TT, workload)                   169.2 mW        169.2 mW
-Cells added / removed / resized /      754 / 106 / 3   754 / 106 / 3
-moved (sign-off's count)               / 0             / 0
-clk skew SS / FF (check-clock-trees)   60.2 / 50.2 ps  52.1 / 49.0 ps
-clk insertion SS / FF                  373.5 / not     365.4 / 234.1
-                                       recorded
-apb_pclk skew SS / FF                  4.2 / 4.1 ps    4.2 / 4.1 ps
-Port skew clk, worst mode              33.1 ps         25.5 ps
-Frozen ports, pins, pin order,         0 changes       0 changes
-outline, placement
-Verdict                                PASS            PASS
-=====================================  ==============  ==============
+=========================================  ========================  ========================
+Item (sign-off unless named)               Run 27                    Run 28 ECO
+=========================================  ========================  ========================
+Setup func SS / TT / FF (ps)               +2.2 / +105.1 / +164.4    +3.8 / +103.7 / +164.5
+Setup shift SS / TT / FF (ps)              +797.6 / +881.0 / +924.3  +797.6 / +881.0 / +924.3
+TNS, every mode and corner                 0                         0
+Hold SS / TT / FF (ps)                     +11.5 / +15.3 / +5.6      +6.8 / +10.5 / +5.6
+Slew at SS, worst                          300.5 ps                  300.5 ps
+DRC deck / router violations               0 / 0                     0 / 0
+IR drop VDD / VSS                          1.157 / 1.373%            1.157 / 1.373%
+Power (TT, workload)                       169.2 mW                  169.2 mW
+Cells added / removed / resized / moved    754 / 106 / 3 / 0         754 / 106 / 3 / 0
+clk skew SS / FF (check-clock-trees)       60.2 / 50.2 ps            52.1 / 49.0 ps
+clk insertion SS / FF (ps)                 373.5 / not recorded      365.4 / 234.1
+apb_pclk skew SS / FF                      4.2 / 4.1 ps              4.2 / 4.1 ps
+Port skew clk, worst mode                  33.1 ps                   25.5 ps
+Frozen ports, pins, order, outline, place  0 changes                 0 changes
+Verdict                                    PASS                      PASS
+=========================================  ========================  ========================
 
 The worst setup figure at SS is the output path from
 ``u_core_reset_sync.released`` to ``m_axi_awvalid`` (+3.8 ps); the worst
