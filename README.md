@@ -166,7 +166,7 @@ placed database.
 
 Other targets:
 
-Frozen, run 28 | ECO, run 28 |
+| Target | What it does |
 |---|---|
 | `make bench` | Builds the Verilator bench and runs its twelve runs |
 | `make four-state` | Icarus run: no control output unknown after either reset |
