@@ -1,0 +1,115 @@
+.. ------------------------------------------------------------------
+.. 29_clean_release.rst    make signoff of both databases on an empty build/
+.. ------------------------------------------------------------------
+
+================================================================
+Run 29: ``make signoff`` of both databases from a clean checkout
+================================================================
+
+Run 29 is one ``make signoff`` on a fresh clone of commit d9ea497, with
+``build/`` a link to an empty folder and nothing carried over from an
+earlier run. It rebuilt the frozen block from the RTL to the timing
+ECO's GDS, ran the project's checks and the whole ``signoff run`` on it,
+then took the write-queue ECO on that database, ran its checks and its
+whole ``signoff run``, and built the views of both databases. Stages ran
+at 8 threads and the detailed routes at 14, one at a time. Both
+configurations end with SIGNOFF PASS.
+
+1. Frozen stages
+================
+
+=====================================  ==========  ===========
+Stage                                  Ended at    Took
+=====================================  ==========  ===========
+Start                                  06:46:45
+Synthesis (``1_synth.v``)              06:49:03    2 min 18 s
+Floorplan                              06:50:56    1 min 53 s
+Placement and scan stitching           06:55:05    4 min 9 s
+Clock trees and hold repair            07:02:48    7 min 43 s
+Global route and repair                07:16:59    14 min 11 s
+Detailed route (``5_route``)           08:23:03    1 h 6 min
+Final stage and extraction             08:26:37    3 min 34 s
+Timing ECO with its route (``7_eco``)  09:45:30    1 h 19 min
+Routed swap session                    09:48:53    3 min 23 s
+GDS                                    09:49:11    18 s
+Project checks                         09:56:10    6 min 59 s
+``signoff run`` (1,045 s)              10:13:36    17 min 26 s
+=====================================  ==========  ===========
+
+The frozen part took 3 h 26 min 51 s. Both detailed routes gave, after
+each iteration, the same violation counts as runs 21 and 24 (the final
+stage: 30510, 4331, 3124, 80, 6, 6, 0; the timing ECO's route of the
+whole block: 31535, 4596, 3075, 116, 4, 0), and every stage up to the
+timing ECO wrote the same reports as run 21: 67,092 synthesized cells,
+5,073 hold buffers after the clock trees with 34 of them on macro inputs,
+no global-route overflow, and the timing ECO adding 7,616 cells. Run 26's
+drift did not come back on this machine. The route took 1 h 1 min
+(peak 33.6 GB) and the timing ECO's route 1 h 2 min 37 s (peak 37.2 GB).
+
+The routed swap session of commit ed4d6cb, here on run 21's route for the
+first time, found no pin over 304 ps and no failing path, and swapped
+three ``clk`` leaf buffers to SLVT (``reports/7_eco_swaps.txt``)::
+
+    cells swapped to SLVT (set 1)                         0
+    swaps undone for hold                                 0
+    pins over 304 ps after the swaps                      0
+    clk leaf buffers swapped to SLVT                      3
+    clk leaf swaps undone for slack                       0
+    clk skew at SS before (ps)                         57.6
+    clk skew at SS after (ps)                          55.0
+    leaf clkbuf_leaf_0_clk_root3553_regs BUFx8_ASAP7_75t_SL
+    leaf clkbuf_leaf_1_clk_root3553_regs BUFx8_ASAP7_75t_SL
+    leaf clkbuf_leaf_669_clk_root3553_regs BUFx8_ASAP7_75t_SL
+
+2. Frozen sign-off
+==================
+
+``signoff run signoff/sakai_pbm.toml --record``::
+
+    SIGNOFF PASS sakai_pbm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+====================================  ========================  ========================
+Item (sign-off unless named)          Run 21                    Run 29
+====================================  ========================  ========================
+Setup func SS / TT / FF (ps)          +16.9 / +116.5 / +168.2   +16.9 / +117.5 / +169.6
+Setup shift SS / TT / FF (ps)         +796.7 / +880.4 / +923.8  +796.7 / +880.4 / +923.8
+TNS, every mode and corner            0                         0
+Hold SS / TT / FF (ps)                +9.6 / +12.6 / +8.4       +8.2 / +12.0 / +8.4
+Slew at SS, worst                     288.6 ps                  288.6 ps
+Capacitance, worst (FF)               not recorded              21.54 fF (limit 23.04)
+DRC deck / router violations          0 / 0                     0 / 0
+IR drop VDD / VSS                     1.164 / 1.373%            1.164 / 1.374%
+Power (TT, workload)                  169.2 mW                  169.2 mW
+Cells synthesized / placed            67,092 / 86,147           67,092 / 86,147
+clk skew SS / FF (check-clock-trees)  57.6 / 54.1 ps            55.0 / 52.7 ps
+clk insertion SS (ps)                 313.8 to 371.4            313.8 to 368.8
+clk insertion FF (ps)                 not recorded              186.7 to 239.4
+apb_pclk skew SS / FF                 4.6 / 4.6 ps              4.6 / 4.6 ps
+apb_pclk insertion SS / FF (ps)       up to 97.3 at SS          92.6-97.3 / 52.9-57.5
+Port skew clk, SS, worst mode         27.9 ps                   23.8 ps (limit 53.3)
+Verdict                               PASS                      PASS
+====================================  ========================  ========================
+
+The worst setup path at SS is ``u_overflow.grow_index_q[0][0]`` to
+``u_overflow.entry_units[0][12]`` (+16.9 ps); the worst output path
+``u_core_reset_sync.released`` to ``m_axi_awvalid`` (+19.8 ps). The worst
+hold path at SS is ``line_data[513]`` to the scan input of
+``u_line_path.u_lane0.g_slot[10].slot_data[11]`` (+8.2 ps), whose capture
+leaf is one of the three swapped, and at FF ``closed_index[9]`` to the
+scan input of ``closed_index[0]`` (+8.4 ps). The worst ``VDD`` point is
+at ``macro_clock_buffer_14`` (129.06, 48.87 um), the worst ``VSS`` point
+on ``u_bank0.u_slot0.u_macro`` (6.34, 34.90 um).
+
+The project's checks in the same target: ``check-clock-trees`` passes (12
+of 12), ``scan-shift`` passes (15,435 flops in 8 chains, 0 mismatches),
+``four-state`` passes, and ``check-targets`` passes eight items and fails
+one, utilization at the floorplan, 56.44% against 56% (section 5); the
+placed design fills 57.66% of the core, the SLVT share is 10.8% of placed
+cells, and no pin is off its edge.
+
+3. Write-queue ECO
+==================
+
+The write-queue ECO part of the same ``make signoff`` (its stage, sign-off
+run and the views) was still running when sections 1 and 2 were written;
+its figures follow in this section when it ends.
