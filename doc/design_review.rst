@@ -115,31 +115,34 @@ title and section.
 |     |                                          |          |                                          | at 56.4%, routes globally    |
 |     |                                          |          |                                          | with no overflow and in      |
 |     |                                          |          |                                          | detail with no violations.   |
-|     |                                          |          |                                          | Run 21, one make signoff     |
+|     |                                          |          |                                          | Run 29, one make signoff     |
 |     |                                          |          |                                          | from a clean checkout,       |
-|     |                                          |          |                                          | repeats run 17 up to the     |
-|     |                                          |          |                                          | final stage, routes the      |
-|     |                                          |          |                                          | block again after the timing |
-|     |                                          |          |                                          | ECO with no violations and   |
-|     |                                          |          |                                          | passes every check of the    |
-|     |                                          |          |                                          | sign-off run.                |
+|     |                                          |          |                                          | repeats runs 17 and 21 up to |
+|     |                                          |          |                                          | the timing ECO, routes the   |
+|     |                                          |          |                                          | block again there with no    |
+|     |                                          |          |                                          | violations, passes every     |
+|     |                                          |          |                                          | check of the sign-off run,   |
+|     |                                          |          |                                          | and routes the write-queue   |
+|     |                                          |          |                                          | ECO with no violations.      |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
-| R11 | The macros need 55 ps of hold (derated)  | Medium   | The macros' clock pins are clocked about | Runs 17 and 21. Hold repair  |
-|     | at every corner, and a flop's            |          | 35 ps ahead of the flops that drive      | after the clock trees left   |
-|     | clock-to-output at the fast corner is 28 |          | them. The hold buffers that remain are   | +13.0 ps at SS and +8.6 ps   |
-|     | to 33 ps. Every driven macro input then  |          | counted in the cell estimate and the     | at FF with 34 delay cells on |
-|     | needs two or three delay cells, 3,200 to |          | channel widths.                          | macro inputs, and the macros |
-|     | 6,000 cells in the pin channels.         |          |                                          | lead their flops by -12.6 to |
-|     |                                          |          |                                          | +59.6 ps at FF on the tree   |
-|     |                                          |          |                                          | estimate against the planned |
-|     |                                          |          |                                          | 35 ps. On the final stage    |
-|     |                                          |          |                                          | hold was -21.7 ps at SS and  |
-|     |                                          |          |                                          | -6.2 ps at FF in func. The   |
-|     |                                          |          |                                          | timing ECO of run 21 gives   |
-|     |                                          |          |                                          | +9.6 ps at SS and +8.4 ps at |
-|     |                                          |          |                                          | FF at sign-off, with 12,655  |
-|     |                                          |          |                                          | hold cells in all.           |
-|     |                                          |          |                                          |                              |
+| R11 | The macros need 55 ps of hold (derated)  | Medium   | The macros' clock pins are clocked about | Runs 17, 21 and 29. Hold     |
+|     | at every corner, and a flop's            |          | 35 ps ahead of the flops that drive      | repair after the clock trees |
+|     | clock-to-output at the fast corner is 28 |          | them. The hold buffers that remain are   | left +13.0 ps at SS and +8.6 |
+|     | to 33 ps. Every driven macro input then  |          | counted in the cell estimate and the     | ps at FF with 34 delay cells |
+|     | needs two or three delay cells, 3,200 to |          | channel widths.                          | on macro inputs, and the     |
+|     | 6,000 cells in the pin channels.         |          |                                          | macros lead their flops by   |
+|     |                                          |          |                                          | -12.6 to +59.6 ps at FF on   |
+|     |                                          |          |                                          | the tree estimate against    |
+|     |                                          |          |                                          | the planned 35 ps. On the    |
+|     |                                          |          |                                          | final stage hold was -21.7   |
+|     |                                          |          |                                          | ps at SS and -6.2 ps at FF   |
+|     |                                          |          |                                          | in func. The timing ECO of   |
+|     |                                          |          |                                          | run 29 gives +8.2 ps at SS   |
+|     |                                          |          |                                          | and +8.4 ps at FF at         |
+|     |                                          |          |                                          | sign-off, with 12,655 hold   |
+|     |                                          |          |                                          | cells in all; the            |
+|     |                                          |          |                                          | write-queue ECO database     |
+|     |                                          |          |                                          | +7.7 and +8.6 ps.            |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | R12 | With ``m_axi_wready`` low and            | Medium   | A write-queue entry leaves only when     | ``write_queue``              |
 |     | ``m_axi_awready`` high, a line's AW      |          | both its AW and its W handshake are      |                              |

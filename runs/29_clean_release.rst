@@ -110,6 +110,81 @@ cells, and no pin is off its edge.
 3. Write-queue ECO
 ==================
 
-The write-queue ECO part of the same ``make signoff`` (its stage, sign-off
-run and the views) was still running when sections 1 and 2 were written;
-its figures follow in this section when it ends.
+``make handoff`` then took the write-queue ECO (scripts of commit d9ea497)
+on the database of section 2:
+
+======================================  ==========  ===========
+Step                                    Ended at    Took
+======================================  ==========  ===========
+Patched synthesis (``1_synth.v``)       10:15:14    1 min 24 s
+Netlist patch and start                 10:18:58    3 min 44 s
+Placement, repair and global route      10:25:15    6 min 17 s
+Route of the whole block from guides    11:53       1 h 27 min 10 s
+Extraction, last session                12:07:05    about 14 min
+GDS                                     12:07:36    31 s
+Project checks                          12:16:25    8 min 49 s
+``signoff run``                         12:45:54    29 min 29 s
+======================================  ==========  ===========
+
+The route ran at 14 threads with a peak of 35.6 GB and went 33246, 5101,
+3430, 158, 6, 4, 4 and 0 violations. Its start differs from run 28's by
+the three leaf swaps of section 1, so its figures are not run 28's.
+
+The netlist patch added 519 cells and removed 106 (the same as in runs 27
+and 28). After legalization, repair and the repair at global route the
+stage had 771 new cells, 583 of them placed by the legalizer (mean move
+3.33 um, largest 11.83 um), 5 cells resized in place and none of the
+signed-off block's 92,134 cells moved; 1,124 nets got new global routes.
+The new paths went from -92.0 ps setup at SS on the placement estimate
+to +76.1 ps after their repair, read -62.3 ps on the global route and
++98.7 ps after the repair there. The last session on the extraction::
+
+    cells swapped to SLVT (set 1)                         0
+    cells swapped to SLVT (set 2)                         5
+    swaps undone for hold                                 0
+    pins over 304 ps after the swaps                      0
+    clk leaf buffers swapped to SLVT                      2
+    clk leaf swaps undone for slack                       0
+    clk skew at SS before (ps)                         55.5
+    clk skew at SS after (ps)                          54.9
+    leaf clkbuf_leaf_667_clk_root3553_regs BUFx8_ASAP7_75t_SL
+    leaf clkbuf_leaf_3_clk_root3553_regs BUFx8_ASAP7_75t_SL
+
+Sign-off (``signoff run signoff/sakai_pbm_eco.toml --record``)::
+
+    SIGNOFF PASS sakai_pbm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=========================================  ========================  ========================
+Item (sign-off unless named)               Frozen, run 29            ECO, run 29
+=========================================  ========================  ========================
+Setup func SS / TT / FF (ps)               +16.9 / +117.5 / +169.6   +6.5 / +117.7 / +172.5
+Setup shift SS / TT / FF (ps)              +796.7 / +880.4 / +923.8  +796.5 / +880.3 / +923.8
+TNS, every mode and corner                 0                         0
+Hold SS / TT / FF (ps)                     +8.2 / +12.0 / +8.4       +7.7 / +12.2 / +8.6
+Slew at SS, worst                          288.6 ps                  303.1 ps
+Capacitance, worst (FF)                    21.54 fF                  21.41 fF
+DRC deck / router violations               0 / 0                     0 / 0
+IR drop VDD / VSS                          1.164 / 1.374%            1.157 / 1.374%
+Power (TT, workload)                       169.2 mW                  169.2 mW
+Placed cells                               86,147                    86,812
+Cells added / removed / resized / moved    none                      771 / 106 / 5 / 0
+clk skew SS / FF (check-clock-trees)       55.0 / 52.7 ps            54.9 / 53.1 ps
+clk insertion SS (ps)                      313.8 to 368.8            313.5 to 368.4
+clk insertion FF (ps)                      186.7 to 239.4            185.9 to 239.0
+apb_pclk skew SS / FF                      4.6 / 4.6 ps              4.3 / 4.1 ps
+apb_pclk insertion SS / FF (ps)            92.6-97.3 / 52.9-57.5     92.7-97.0 / 53.1-57.2
+Port skew clk, worst mode                  23.8 ps                   23.5 ps
+Frozen ports, pins, order, outline, place  not applicable            0 changes
+Verdict                                    PASS                      PASS
+=========================================  ========================  ========================
+
+The worst setup path at SS is the frozen block's own,
+``u_overflow.grow_index_q[0][0]`` to ``u_overflow.entry_units[0][12]``
+(+6.5 ps, +16.9 ps on the frozen database: the route of the whole block
+from guides moved its wires); the worst output path is
+``u_core_reset_sync.released`` to ``m_axi_wvalid`` (+44.9 ps). The worst
+hold paths are the frozen database's (+7.7 ps at SS, +8.6 ps at FF). The
+project's checks on the ECO database: ``check-clock-trees`` passes (12 of
+12), ``scan-shift`` passes (15,435 flops in 8 chains).
+
+@VIEWS@
