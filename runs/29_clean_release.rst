@@ -187,4 +187,39 @@ hold paths are the frozen database's (+7.7 ps at SS, +8.6 ps at FF). The
 project's checks on the ECO database: ``check-clock-trees`` passes (12 of
 12), ``scan-shift`` passes (15,435 flops in 8 chains).
 
-@VIEWS@
+4. Views
+========
+
+``make views`` (four OpenROAD sessions at a time, each corner in a
+session of its own) built the views of both databases and ended at
+13:03:24: ``VIEW CHECK PASS`` on each, and the ECO database has the
+frozen database's pins. Port slack under the hand-off SDC moved by more
+than 1 ps on 117 to 559 of the 716 ports; the largest moves are +29.8 ps
+(``m_axi_awvalid`` setup, func, SS) and -10.5 ps (``m_axi_awaddr[19]``
+setup, func, TT). The table is in the integration notes, section 9.
+
+5. Time, release and what stays open
+====================================
+
+The whole ``make signoff`` ran from 06:46:45 to 13:03:24, 6 h 16 min
+39 s, and ended with exit status 2 because ``check-targets`` fails
+utilization (pending); every other part passed. Runs of
+``signoff run --release`` (below) shared the machine with it from 10:32
+to 10:38, in the first minutes of the ECO's route, and from 12:10 on,
+through the ECO's sign-off and the views, so those steps took longer
+than they would alone.
+
+@RELEASE@
+
+- The utilization item stays pending. The check holds the floorplan to
+  56% within a site and a row in both directions, and the outline is
+  frozen, so the figure follows the synthesized area alone. Two more
+  synthesis trials of the frozen RTL in this session (Yosys, results not
+  kept) join the two of run 28: ABC without a delay target gave 67,114
+  cells and 9,455.8 um2 in Yosys's count (the flow's netlist: 67,114
+  cells, 9,453.6 um2), and ABC's area mapping (``strash; dch -f; map -a;
+  topo``) gave 69,766 cells and 9,517.8 um2, 0.7% more. Neither ABC
+  setting moves the figure, and the kit's ``xp`` cells take it to about
+  53%. No change was taken into the flow; the best figure is 56.44%.
+- The ECO database's setup margin at SS is +6.5 ps, on a path of the
+  frozen block that the ECO's route of the whole block moved.
