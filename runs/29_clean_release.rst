@@ -209,7 +209,8 @@ to 10:38, in the first minutes of the ECO's route, and from 12:10 on,
 through the ECO's sign-off and the views, so those steps took longer
 than they would alone.
 
-@RELEASE@
+``make release`` on these databases had not ended when this section was
+written.
 
 - The utilization item stays pending. The check holds the floorplan to
   56% within a site and a row in both directions, and the outline is
