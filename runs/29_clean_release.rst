@@ -209,8 +209,17 @@ to 10:38, in the first minutes of the ECO's route, and from 12:10 on,
 through the ECO's sign-off and the views, so those steps took longer
 than they would alone.
 
-``make release`` on these databases had not ended when this section was
-written.
+``make release`` then ran in the same checkout on these databases, from
+13:13:55 to 14:04:41, alone on the machine::
+
+    SIGNOFF PASS sakai_pbm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sakai_pbm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Two earlier attempts, started beside the ECO's sign-off and the views,
+were stopped by this session's memory watchdogs (an STA process of the
+``corners`` check was killed), not by a failing check; their results were
+discarded. Release 1.0 is the commit of the README that gives these
+lines, tagged ``v1.0``; its databases are run 29's.
 
 - The utilization item stays pending. The check holds the floorplan to
   56% within a site and a row in both directions, and the outline is

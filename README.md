@@ -60,13 +60,15 @@ names another source.
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL |
 | ECO added cells | under 1,000 |  | 771 (519 from the netlist patch, 252 repair buffers), 106 removed, 5 resized in place, 0 moved |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks; frozen ports, pins, pin order, outline and placement unchanged |
+| Release bars (`make release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` | `SIGNOFF PASS sakai_pbm_eco: 30 passed` |
 | `make signoff` wall time | | 6 h 16 min 39 s (run 29) for both databases and the views | |
 
 ## Status
 
-Release 1.0 waits for `make release` on run 29's databases. They come
-from run 29, one `make signoff` of commit d9ea497 on an empty `build/`,
-which took 6 h 16 min 39 s of wall time (06:46:45 to 13:03:24): the frozen database to
+**Release 1.0** is the commit that adds this paragraph, tagged `v1.0`.
+Its databases come from run 29, one
+`make signoff` of commit d9ea497 on an empty `build/`, which took
+6 h 16 min 39 s of wall time (06:46:45 to 13:03:24): the frozen database to
 GDS and its sign-off in 3 h 26 min 51 s, then the write-queue ECO, its
 sign-off and the views of both databases. The block is **not signed off
 in full**: `make signoff` ends with a non-zero exit status, because the
@@ -79,6 +81,10 @@ Closed in run 29:
 - `signoff run signoff/sakai_pbm_eco.toml`: SIGNOFF PASS, 29 checks
   passed, with 771 cells added against the goal of under 1,000 and the
   frozen ports, pins, pin order, outline and placement unchanged.
+- `signoff run --release` (`make release`) on both databases:
+  `SIGNOFF PASS sakai_pbm: 29 passed` and
+  `SIGNOFF PASS sakai_pbm_eco: 30 passed` (13:13:55 to 14:04:41, one
+  after the other, on run 29's databases in its checkout).
 - The project's checks: `check-clock-trees` and `scan-shift` (15,435
   flops in 8 chains) pass on both databases, `four-state` passes, and
   the views of both databases pass `scripts/check_views.py`, with the
