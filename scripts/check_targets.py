@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import math
 import re
 import subprocess
 import sys
@@ -104,21 +105,59 @@ def check_outline(design, settings, report):
                  f"outline: aspect {width / height:.4f} is not 4:3 within a row ({width:.3f} x {height:.3f} um)")
 
 
-def check_utilization(design, sizes, report, judged):
+def floorplan_core(area, utilization, aspect):
+    # Rounded up to whole sites and rows, as flow/floorplan.tcl does.
+    core_area = area / utilization
+    width = SITE_WIDTH_UM * math.ceil(math.sqrt(core_area / aspect) / SITE_WIDTH_UM - 1e-9)
+    height = ROW_HEIGHT_UM * math.ceil(width * aspect / ROW_HEIGHT_UM - 1e-9)
+    return width, height
+
+
+def check_freeze_outline(settings, report):
+    frozen = [float(value) for value in settings.get("frozen_core_um", [])]
+    cell_area = settings.get("freeze_cells_um2")
+    macro_area = settings.get("freeze_macros_um2")
+    if len(frozen) != 2 or not isinstance(cell_area, float) or not isinstance(macro_area, float):
+        report.check(False, "utilization: the settings give no frozen core or freeze netlist area")
+        return None
+    area = cell_area + macro_area
+    width, height = floorplan_core(area, UTILIZATION, ASPECT)
+    print(f"utilization: the freeze netlist's {cell_area:.1f} um2 of cells, flops as {SCAN_FLOP}, and"
+          f" {macro_area:.1f} um2 of macros give a core of {width:.3f} x {height:.3f} um at"
+          f" {100 * UTILIZATION:.0f}% and 4:3")
+    report.check(abs(width - frozen[0]) < 1e-6 and abs(height - frozen[1]) < 1e-6,
+                 f"utilization: frozen core {frozen[0]:.3f} x {frozen[1]:.3f} um is not the core that the"
+                 f" freeze netlist's area gives ({width:.3f} x {height:.3f} um)")
+
+    # The core is rounded up, so the freeze netlist may fill up to a site
+    # and a row less than the target.
+    utilization = area / (frozen[0] * frozen[1])
+    lowest = UTILIZATION * (frozen[0] - SITE_WIDTH_UM) * (frozen[1] - ROW_HEIGHT_UM) / (frozen[0] * frozen[1])
+    print(f"utilization: {100 * utilization:.2f}% of the frozen core at RTL freeze")
+    report.check(lowest - 1e-4 <= utilization <= UTILIZATION + 1e-4,
+                 f"utilization: {100 * utilization:.2f}% at RTL freeze, not {100 * UTILIZATION:.0f}%"
+                 " within a site and a row")
+    return frozen, macro_area
+
+
+def check_utilization(design, sizes, report, stage, freeze=None):
     _, _, cell_area, macro_area = planned_area(design, sizes, report)
     core = core_box(design)
     width, height = core[2] - core[0], core[3] - core[1]
     utilization = (cell_area + macro_area) / (width * height)
     print(f"utilization: {cell_area:.1f} um2 of cells, flops as {SCAN_FLOP}, and {macro_area:.1f} um2 of macros"
-          f" fill {100 * utilization:.2f}% of the core")
-    if not judged:
+          f" fill {100 * utilization:.2f}% of the core {stage} (not judged)")
+    if freeze is None:
         return
 
-    # The floorplan rounds the core up to whole sites and rows.
-    lowest = UTILIZATION * (width - SITE_WIDTH_UM) * (height - ROW_HEIGHT_UM) / (width * height)
-    report.check(lowest - 1e-4 <= utilization <= UTILIZATION + 1e-4,
-                 f"utilization: {100 * utilization:.2f}% at the floorplan, not {100 * UTILIZATION:.0f}%"
-                 " within a site and a row")
+    # The current netlist must sit in the frozen outline with the freeze
+    # netlist's macros.
+    frozen, freeze_macro_area = freeze
+    report.check(abs(width - frozen[0]) < 1e-3 and abs(height - frozen[1]) < 1e-3,
+                 f"outline: core {width:.3f} x {height:.3f} um is not the frozen core"
+                 f" {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    report.check(abs(macro_area - freeze_macro_area) < 0.1,
+                 f"utilization: {macro_area:.1f} um2 of macros, not the freeze netlist's {freeze_macro_area:.1f} um2")
 
 
 def check_pins(def_file, args, report):
@@ -259,9 +298,10 @@ def main():
     sizes, _ = check_floorplan.read_lef(args.lef)
 
     if args.floorplan:
+        freeze = check_freeze_outline(settings, report)
         design = read_database(args.floorplan, work, report)
         if design:
-            check_utilization(design, sizes, report, judged=True)
+            check_utilization(design, sizes, report, "at the floorplan", freeze)
             check_outline(design, settings, report)
 
     if args.database:
@@ -269,7 +309,7 @@ def main():
         if design:
             check_cells(design, sizes, report)
             check_outline(design, settings, report)
-            check_utilization(design, sizes, report, judged=False)
+            check_utilization(design, sizes, report, "placed")
             check_pins(work / f"{Path(args.database).stem}.def", args, report)
 
     if args.clock_tree:

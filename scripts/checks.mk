@@ -69,21 +69,35 @@ check-targets: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/3_place.odb
 	$(TARGET_CHECK) --floorplan $(FLOW_DIR)/2_floorplan.odb --database $(FLOW_DIR)/3_place.odb \
 	    --work $(TARGET_DIR)/placed
 
-# Half the LVT cells made SLVT, forty rows taken off the core and a tiler
-# pin moved east must each be refused.
-check-targets-bad: $(FLOW_DIR)/3_place.odb
+# Half the LVT cells made SLVT, forty rows taken off the core, a tiler
+# pin moved east and a frozen core one row taller than the freeze
+# netlist's area gives must each be refused, and so must a freeze netlist
+# area that gives another core.
+TARGET_BAD    := $(TARGET_CHECK:flow/$(BLOCK)/setup.tcl=$(TARGET_DIR)/bad/setup_core.tcl)
+TARGET_BAD_AREA := $(TARGET_CHECK:flow/$(BLOCK)/setup.tcl=$(TARGET_DIR)/bad/setup_area.tcl)
+
+check-targets-bad: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/3_place.odb
 	mkdir -p $(TARGET_DIR)/bad
+	sed 's/^set frozen_core_um .*/set frozen_core_um {219.402 164.970}/' flow/$(BLOCK)/setup.tcl \
+	    > $(TARGET_DIR)/bad/setup_core.tcl
+	sed 's/^set freeze_cells_um2 .*/set freeze_cells_um2 11000.0/' flow/$(BLOCK)/setup.tcl \
+	    > $(TARGET_DIR)/bad/setup_area.tcl
 	DATABASE=$(FLOW_DIR)/3_place.odb BAD_DATABASE=$(TARGET_DIR)/bad/targets_bad.odb \
 	    $(OPENROAD) -log $(TARGET_DIR)/bad/targets_bad.log tests/cases/targets_bad.tcl
-	$(TARGET_CHECK) --floorplan $(TARGET_DIR)/bad/targets_bad.odb --database $(TARGET_DIR)/bad/targets_bad.odb \
+	$(TARGET_BAD) --floorplan $(TARGET_DIR)/bad/targets_bad.odb --database $(TARGET_DIR)/bad/targets_bad.odb \
 	    --work $(TARGET_DIR)/bad > $(TARGET_DIR)/bad/report.txt; test $$? -eq 1
 	grep -q "TARGET CHECK FAIL" $(TARGET_DIR)/bad/report.txt
 	grep -q "FAIL cells: SLVT share" $(TARGET_DIR)/bad/report.txt
 	grep -q "FAIL outline: core margins" $(TARGET_DIR)/bad/report.txt
 	grep -q "FAIL outline: aspect" $(TARGET_DIR)/bad/report.txt
-	grep -q "FAIL utilization: .* at the floorplan" $(TARGET_DIR)/bad/report.txt
+	grep -q "FAIL outline: core .* is not the frozen core" $(TARGET_DIR)/bad/report.txt
+	grep -q "FAIL utilization: frozen core 219.402 x 164.970 um is not the core" $(TARGET_DIR)/bad/report.txt
 	grep -q "FAIL pins: 1 pins" $(TARGET_DIR)/bad/report.txt
-	@echo "check-targets refused the bad database"
+	$(TARGET_BAD_AREA) --floorplan $(FLOW_DIR)/2_floorplan.odb --work $(TARGET_DIR)/bad_area \
+	    > $(TARGET_DIR)/bad/report_area.txt; test $$? -eq 1
+	grep -q "FAIL utilization: frozen core 219.402 x 164.700 um is not the core" $(TARGET_DIR)/bad/report_area.txt
+	grep -q "FAIL utilization: .* at RTL freeze, not 56%" $(TARGET_DIR)/bad/report_area.txt
+	@echo "check-targets refused the bad database and settings"
 
 # The routed tree is measured with the final extraction, an earlier one
 # with the placement estimate (CTS_SPEF= empty).

@@ -30,7 +30,12 @@ set tie_separation_um    2.0
 
 set utilization          0.56
 set aspect_ratio         0.75
+# Outline fixed at RTL freeze (RTL of commit 950c2e7). Run 12's netlist
+# had these areas, flops counted as scan flops, and they give this core
+# at 56% and 4:3. Later netlists keep the core.
 set frozen_core_um       {219.402 164.700}
+set freeze_cells_um2     10395.6
+set freeze_macros_um2    9815.4
 set core_margin_um       2.16
 set scan_flop_cell       SDFHx1_ASAP7_75t_L
 set edge_clearance_um    14.0
