@@ -685,10 +685,23 @@ Core                                219.402 x 164.700     36,135.5
 Die                                 223.722 x 169.020     37,813.5
 ==================================  ====================  ==========
 
-The flow settings hold this core from then on, so that a later synthesis
-setting moves the utilization and not the outline. Synthesis that keeps
-every register of the RTL (run 14) has 67,199 cells, 15,329 of them flops,
-and fills 56.3% of the same core.
+The starting utilization of 56% is the figure that sized this core: run
+12's 20,211 um2 fill 55.93% of it, which is 56% within a site and a row,
+because the floorplan rounds the core up to whole sites and rows. The flow
+settings hold this core and run 12's areas (10,395.6 um2 of cells and
+9,815.4 um2 of macros) from then on, so that a later netlist moves the
+utilization and not the outline. ``make check-targets`` judges the
+starting figure from those recorded areas. It requires that they give the
+frozen core at 56% and 4:3, rounded as the floorplan rounds it, and fill
+it to 56% within a site and a row. It also requires that the floorplan
+holds that core and the same macros.
+
+The utilization of a later netlist in the frozen core is measured and
+printed, not judged. Synthesis that keeps every register of the RTL (run
+14) has 67,199 cells, 15,329 of them flops, and fills 56.3% of the core.
+The netlist of runs 21 to 30, with the write-data select registers that
+run 13's setup report asked for (commit f6579e3), has 67,092 cells and
+fills 56.44% of the core at the floorplan.
 
 10.2 Placement
 --------------
