@@ -209,7 +209,7 @@ Other targets:
 | `make handoff` | The write-queue ECO on the last stage's database with its whole `signoff run` (`signoff-eco`), then the views of both databases (`views`) |
 | `make release` | `signoff run --release` on the frozen (`signoff/sakai_pbm.toml`) and the ECO (`signoff/sakai_pbm_eco.toml`) databases, after `make signoff` and `make handoff` |
 | `make scan-shift` | Flushes a pattern through every scan chain of a netlist (`SCAN_DATABASE`) |
-| `make check-targets` | SLVT share, outline, utilization and pin sides of the placed block |
+| `make check-targets` | Starting utilization at RTL freeze and the frozen core, SLVT share, outline and pin sides of the placed block; the current netlist's utilization is printed |
 | `make check-clock-trees` | Skew and insertion delay of both clocks at SS and FF against the plan (`CTS_DATABASE`) |
 | `make flow-image-routed` | Draws `runs/sakai_pbm_routed.png` from the last stage's database (`7_eco`) |
 | `make views` | Hand-off views of the database that sign-off reads (`7_eco`) under `build/views/frozen/` (`VIEWS_DATABASE`), and of the ECO database under `build/views/eco/` when `VIEWS_ECO_DATABASE` names it, each checked by `scripts/check_views.py`; with both, `build/views/eco/port_slack.txt` compares their port slack (`scripts/compare_port_slack.py`) |
