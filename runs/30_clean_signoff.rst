@@ -251,7 +251,14 @@ check all passed. Run 29 took 6 h 16 min 39 s with other runs beside its
 ECO and views. Run 30's ECO route took 1 h 19 min 40 s against run 28's
 1 h 10 min 36 s.
 
-``make release`` on these databases has not yet been run.
+``make release`` then ran in the same checkout on these databases, from
+00:39:46 to 01:28:29, and exited with status 0::
+
+    SIGNOFF PASS sakai_pbm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sakai_pbm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0.1 is the commit of the README that gives these lines, tagged
+``v1.0.1``; its databases are run 30's.
 
 What stays open:
 

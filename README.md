@@ -62,17 +62,18 @@ sign-off run's unless the row names another source.
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL |
 | ECO added cells | under 1,000 |  | 754 (519 from the netlist patch, 235 repair buffers), 106 removed, 2 resized in place, 0 moved |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks; frozen ports, pins, pin order, outline and placement unchanged |
-| Release bars (`make release`) | pass | not yet run on run 30's databases | not yet run |
+| Release bars (`make release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` | `SIGNOFF PASS sakai_pbm_eco: 30 passed` |
 | `make signoff` wall time | | 5 h 44 min 11 s (run 30) for both databases and the views, exit status 0 | |
 
 ## Status
 
-Run 30, one `make signoff` of commit 668b86b on an empty `build/`,
-ended with exit status 0 after 5 h 44 min 11 s (18:52:35 to 00:36:46),
-with SIGNOFF PASS for `sakai_pbm` and `sakai_pbm_eco` and every project
-check passing. The frozen database to GDS and its sign-off took
-3 h 17 min 29 s. `make release` on its databases has not yet been run,
-so release 1.0 (tag `v1.0`, run 29) stays the release.
+**Release 1.0.1** is the commit that adds this paragraph, tagged
+`v1.0.1`. The block is **signed off in full**: run 30, one
+`make signoff` of commit 668b86b on an empty `build/`, ended with exit
+status 0 after 5 h 44 min 11 s (18:52:35 to 00:36:46), with SIGNOFF
+PASS for `sakai_pbm` and `sakai_pbm_eco` and every project check
+passing, and `make release` then passed on its databases. The frozen database to GDS and its
+sign-off took 3 h 17 min 29 s.
 
 Closed in run 30:
 
@@ -80,6 +81,10 @@ Closed in run 30:
 - `signoff run signoff/sakai_pbm_eco.toml`: SIGNOFF PASS, 29 checks
   passed, with 754 cells added against the goal of under 1,000 and the
   frozen ports, pins, pin order, outline and placement unchanged.
+- `signoff run --release` (`make release`) on both databases:
+  `SIGNOFF PASS sakai_pbm: 29 passed` and
+  `SIGNOFF PASS sakai_pbm_eco: 30 passed` (00:39:46 to 01:28:29, one after the other, on run 30's
+  databases in its checkout).
 - The project's checks: `check-targets` (12 of 12) and `four-state`
   pass, `check-clock-trees` and `scan-shift` (15,435 flops in 8 chains)
   pass on both databases, and the views of both databases pass
