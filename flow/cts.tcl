@@ -25,6 +25,12 @@ source $::env(ROOT)/flow/$::env(BLOCK)/clock.tcl
 report_cts -out_file $out/reports/4_cts_tree.txt
 
 # ------------------------------------------------------------------
+# Scan chains along the trees
+# ------------------------------------------------------------------
+
+source $::env(ROOT)/flow/scan_restitch.tcl
+
+# ------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------
 

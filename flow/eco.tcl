@@ -120,9 +120,18 @@ set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 [get_ports {scan_in[7]}]
 
 # Hold is repaired with the stage's own margin, since the whole block is
 # routed again after it, and without setup violations, so that no delay
-# lands on a shared stem again.
+# lands on a shared stem again. A scan hop between two flops of one leaf
+# shares its whole clock path, so the leaf balance and the new route move
+# both of its ends alike. Such hops are left out of the first pass and
+# repaired to the smaller margin of their own in the second.
+source $::env(ROOT)/flow/scan_common.tcl
+set leaf_hop_flops [lmap name [one_leaf_hop_flops] {sta::find_instance $name}]
+puts "scan hops within one leaf: [llength $leaf_hop_flops]"
 unset_dont_use $hold_delay_cells
+set_disable_timing -from CLK -to SI $leaf_hop_flops
 repair_timing -hold -hold_margin $eco_hold_margin_ps
+unset_disable_timing -from CLK -to SI $leaf_hop_flops
+repair_timing -hold -hold_margin $eco_leaf_hop_margin_ps
 set_dont_use $hold_delay_cells
 
 foreach {net rule} $trunk_rules {

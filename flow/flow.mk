@@ -17,7 +17,7 @@ FLOW_COMMON := flow/$(BLOCK)/setup.tcl flow/views.tcl
 FLOW_SDC    := flow/constraints/func.sdc flow/constraints/shift.sdc
 
 .PHONY: flow-synth flow-floorplan flow-place flow-timing flow-image flow-image-routed flow-early ci-flow
-.PHONY: flow-cts flow-route flow-final flow-eco power-sources signoff handoff release
+.PHONY: flow-cts flow-route flow-final flow-eco flow-hold-cells power-sources signoff handoff release
 
 # ------------------------------------------------------------------
 # Run-time copies of the kit's Liberty
@@ -44,13 +44,14 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/scan_
                              flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/power.tcl
 	$(OPENROAD) -log $(FLOW_DIR)/logs/2_floorplan.log flow/floorplan.tcl
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(FLOW_COMMON)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/3_place.log flow/place.tcl
 
 $(FLOW_DIR)/reports/3_place_wns.txt: $(FLOW_DIR)/3_place.odb flow/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/3_timing.log flow/timing.tcl
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_SDC) $(FLOW_COMMON)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/scan_restitch.tcl \
+                       flow/scan_common.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/4_cts.log flow/cts.tcl
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(FLOW_SDC) $(FLOW_COMMON)
@@ -66,7 +67,7 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/finish.tcl $(FLOW_SDC) $(F
 # extraction swaps cells to their SLVT twins, which changes no wire, and
 # writes the database, DEF and netlist again.
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl \
-                       flow/eco_swaps.tcl flow/routed_swaps.tcl $(FLOW_SDC) $(FLOW_COMMON)
+                       flow/scan_common.tcl flow/eco_swaps.tcl flow/routed_swaps.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/7_eco.log flow/eco.tcl
 	$(OPENROAD) -log $(FLOW_DIR)/logs/7_eco_swaps.log flow/eco_swaps.tcl
 
@@ -78,6 +79,15 @@ flow-cts: $(FLOW_DIR)/4_cts.odb
 flow-route: $(FLOW_DIR)/5_route.odb
 flow-final: $(FLOW_DIR)/6_final.gds
 flow-eco: $(FLOW_DIR)/7_eco.gds
+
+# Hold cells by the endpoint that each one protects, and the scan hops,
+# of one database (the final stage unless HOLD_DATABASE is given).
+HOLD_DATABASE ?= $(FLOW_DIR)/7_eco.odb
+
+flow-hold-cells: flow/hold_cells.tcl
+	HOLD_DATABASE=$(HOLD_DATABASE) HOLD_REPORT=$(FLOW_DIR)/reports/$(basename $(notdir $(HOLD_DATABASE)))_hold_cells.txt \
+	    $(OPENROAD) -log $(FLOW_DIR)/logs/hold_cells.log flow/hold_cells.tcl
+	cat $(FLOW_DIR)/reports/$(basename $(notdir $(HOLD_DATABASE)))_hold_cells.txt
 
 # The picture in runs/ is generated here and committed.
 flow-image: $(FLOW_DIR)/3_place.odb flow/image.tcl
@@ -131,14 +141,15 @@ power-sources: $(FLOW_DIR)/3_place.def scripts/power_sources.py
 # Sign-off
 # ------------------------------------------------------------------
 
-# The project's own target checks run on the final database as well,
-# and then the write-queue ECO is taken on it, signed off, and the views
-# of both databases are built (make handoff). A failure of any part fails
+# The project's own target checks run on the final database as well, its
+# hold cells are counted, and then the write-queue ECO is taken on it,
+# signed off, and the views of both databases are built (make handoff). A failure of any part fails
 # the target once every part has run.
 signoff: $(FLOW_DIR)/7_eco.gds
 	status=0; \
 	$(MAKE) -k check-targets check-clock-trees scan-shift four-state \
 	    CTS_DATABASE=$(FLOW_DIR)/7_eco.odb SCAN_DATABASE=$(FLOW_DIR)/7_eco.odb || status=1; \
+	$(MAKE) flow-hold-cells HOLD_DATABASE=$(FLOW_DIR)/7_eco.odb || status=1; \
 	signoff run $(FLOW_CONFIG) --record --out $(BUILD)/signoff/$(BLOCK) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -2,85 +2,12 @@
 # scan_stitch.tcl    Scan chains stitched by placement
 # ------------------------------------------------------------------
 
-# ------------------------------------------------------------------
-# Clock domain of every register
-# ------------------------------------------------------------------
-
-proc clock_port {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            break
-        }
-    }
-    return ""
-}
-
-set domain {}
-set scan_flops {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(DFF|SDF)} $master]} {
-        continue
-    }
-    set clock [clock_port [[$inst findITerm CLK] getNet]]
-    dict set domain $inst $clock
-    if {[string match SDF* $master]} {
-        dict lappend scan_flops $clock $inst
-    }
-}
-foreach clock [dict keys $scan_flops] {
-    if {$clock ni {clk apb_pclk}} {
-        error "[llength [dict get $scan_flops $clock]] scan flops are clocked from '$clock'"
-    }
-}
+source $::env(ROOT)/flow/scan_common.tcl
+find_scan_domains
 
 # ------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------
-
-# A register whose data comes from the other clock domain within a few
-# gates is the first stage of a synchronizer or a crossing capture, and
-# must not end a chain.
-proc captures_crossing {inst} {
-    global domain
-    set own [dict get $domain $inst]
-    set frontier [list [[$inst findITerm D] getNet]]
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set next {}
-        foreach net $frontier {
-            if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-                continue
-            }
-            set source [$driver getInst]
-            if {[dict exists $domain $source]} {
-                if {[dict get $domain $source] ne $own} {
-                    return 1
-                }
-                continue
-            }
-            foreach iterm [$source getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend next [$iterm getNet]
-                }
-            }
-        }
-        set frontier $next
-    }
-    return 0
-}
 
 # Rows of flops 2.7 um tall are walked west to east and back again.
 proc snake_order {insts} {
@@ -113,32 +40,6 @@ proc snake_order {insts} {
 # ------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------
-
-# The RTL ties each scan output low through a buffer. Once the port moves
-# to its chain, that buffer and a tie cell left without loads are removed,
-# or the written netlist drives the port twice.
-proc remove_dead_cone {net} {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                return
-            }
-        }
-        set driver [$net getFirstOutput]
-        set input "NULL"
-        if {$driver ne "NULL"} {
-            set inst [$driver getInst]
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} {
-                    set input [$iterm getNet]
-                }
-            }
-            odb::dbInst_destroy $inst
-        }
-        odb::dbNet_destroy $net
-        set net $input
-    }
-}
 
 # QN feeds the next SI, so the chain inverts at every stage. The last QN
 # reaches scan_out through an AND with scan_en beside the pin, so the scan

@@ -128,6 +128,10 @@ set eco_cap_margin_pct   10
 # and read +3.4 ps, so the route took up to 12 ps. A route at another
 # thread count moves paths again, so setup keeps a margin too.
 set eco_hold_margin_ps   20.0
+
+# Scan hops within one clock leaf are not moved by the tree's changes, and
+# get the margin of the stages before routing.
+set eco_leaf_hop_margin_ps 10.0
 set eco_setup_margin_ps  10.0
 
 # Threshold swaps on the routed extraction (routed_swaps.tcl), the last
