@@ -616,7 +616,9 @@ is given in the Sakai-PBM interface specification, section 7.
 Full scan covers both domains. Flops are mapped to ``DFFHQN`` cells and
 swapped to ``SDFH`` after the floorplan, and eight chains
 (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched after global placement,
-one of them for the APB domain. No chain mixes clocks or ends on a
+one of them for the APB domain. Once the clock trees are built, each chain
+is ordered again along its tree, so that the flops of one clock leaf follow
+each other (section 13.5). No chain mixes clocks or ends on a
 synchronizer's first stage. Clock gates are ``ICGx1`` cells behind
 ``pbm_clock_gate``, with their test enable on ``scan_en``.
 
@@ -971,6 +973,35 @@ This costs setup into the macros 35 ps, of which they have over 850 ps to
 spare, and gives paths from their read data the same 35 ps. The hold buffers
 that remain are counted in the cell estimate, and the channels keep room for
 the case without the advance (section 10.3).
+
+13.5 Scan hops
+--------------
+
+A scan hop runs from one flop's ``QN`` to the next flop's ``SI`` over a
+few microns, so its data delay at the fast corner is about the
+clock-to-output alone. Between two flops of one clock leaf, the clock path
+is common up to the leaf net, and the hop has 14 to 20 ps of hold slack
+before repair at the clock trees. Between flops of different leaves, it
+also carries the leaves' skew and the 5% derate on the clock paths that the
+two flops do not share, which took about 16 ps from every such hop in the
+chains stitched by placement. Those chains followed rows of flops, and 8,766
+of their 15,427 hops joined two leaves. At the clock trees, 4,642 of the
+5,073 hold cells ended on such a hop (run 31, section 1).
+
+The chains are therefore ordered along the built trees. Each clock's tree
+is walked depth first from its port. At each net, its own flops and the
+branches below it are visited nearest first, and the flops of one leaf are
+walked nearest neighbour first. The core clock's order is then cut into
+seven chains of 2,184 flops. A chain that would end on a crossing capture
+ends on another flop of its last leaf instead.
+
+Hold is repaired to a margin above the 8 ps uncertainty: 10 ps at the
+clock trees and the global route, and 20 ps in the timing ECO, whose route
+of the whole block moved the worst hold paths by 12 to 14 ps (runs 18, 19
+and 30). That route moves clock wires, and with them the arrival of one
+leaf against another, but both ends of a hop within one leaf by the same
+amount. Such hops are therefore repaired to 10 ps in the timing ECO, and
+every other endpoint to 20 ps.
 
 14 ECO intent
 =============

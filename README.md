@@ -16,10 +16,10 @@ at 937.5 MHz (1,066.7 ps), with 22 SRAM macros.
 
 ![Routed layout](runs/sakai_pbm_routed.png)
 
-The picture is run 29's frozen database (the timing ECO's, `7_eco`),
-drawn by `flow/image.tcl`. Run 30's database has the same floorplan and
-macros but other routes and timing-ECO cells (below); it has not been
-drawn.
+The picture is run 31's frozen database (the timing ECO's, `7_eco`),
+drawn by `flow/image.tcl`. It has the floorplan and macros of release
+1.0.1, whose figures the targets table gives, with the scan chains
+ordered along the clock trees (below).
 
 The specification is `doc/plan.rst`, the ports, registers and ordering rules
 are in `doc/interface.rst`, and `doc/integration.rst` holds the notes for chip
@@ -34,8 +34,9 @@ an empty folder, run alone on the machine. It rebuilt the frozen database
 from the RTL to GDS, ran the project's checks and the whole `signoff run`
 on it, took the write-queue ECO on that database, ran its checks and its
 whole `signoff run`, and built the views of both. It exited with status
-0. Later commits change only documents and records. Each figure is the
-sign-off run's unless the row names another source.
+0. Each figure is the sign-off run's unless the row names another source.
+Commit d485e53 changed the scan chains and the timing ECO's hold repair,
+so the table is that of release 1.0.1, not of the current flow (below).
 
 | Target | Specification | Frozen, run 30 | ECO, run 30 |
 |---|---|---|---|
@@ -116,6 +117,43 @@ Open:
   stage places them among the cells that they connect to, and none of
   the signed-off block's cells moved.
 - Three mutants survive; their reasons are below.
+
+### Scan chains along the clock trees
+
+Since commit d485e53 the scan chains are ordered again once the clock
+trees are built, so that consecutive flops share a clock leaf wherever
+they can, and the timing ECO repairs hold on the hops within one leaf to
+10 ps instead of 20 ps (block specification, section 13.5). Release
+1.0.1 does not have this change. Run 31 (`runs/31_scan_order.rst`) is one
+`make signoff` of d485e53 in a second checkout, a development run rather
+than a release run: its first start stopped at the clock trees on a
+`repair_design` call that the commit leaves out. Its frozen database
+signed off (SIGNOFF PASS, 28 checks) with every project check passing.
+Its write-queue ECO was stopped during its route, to leave the machine
+to the release run, so it was not checked on this database.
+The following table compares it with run 30, the frozen database of
+release 1.0.1. Power is the sign-off run's workload estimate at TT.
+
+| Figure | Release 1.0.1, run 30 | Run 31 |
+|---|---|---|
+| Hold cells (`hold*`), frozen database | 12,591 | 2,071 |
+| Scan hops within one clock leaf | 6,661 of 15,427 | 14,163 of 15,427 |
+| Placed cells | 86,102 | 75,518 |
+| Cell area | 12,825.5 um2 | 11,740.5 um2 |
+| Utilization after the timing ECO | 63.15% | 60.14% |
+| Scan stitch length, flop to flop | 26,940 um | 40,725 um |
+| Wire length | 697,688 um | 685,876 um |
+| Power, workload at TT | 169.1 mW | 169.1 mW |
+| Of it in the macros and in the standard cells | 146.9 and 22.2 mW | 146.9 and 22.3 mW |
+| Setup at SS, func | +13.6 ps | +14.4 ps |
+| Hold at SS and FF | +6.0 and +6.4 ps | +13.4 and +10.4 ps |
+
+Run 30's stitch length was measured on its database by a script that was
+not committed, and equals the 26,940 um that `make flow-hold-cells` gives
+on a rebuild of its commit at the clock trees. The stitch is 51% longer,
+since the flops of a gated leaf spread over up to 36 um, and the
+workload power did not move. Release 1.1 needs one `make signoff` of a
+fresh clone of this change, and `make release`, which have not been run.
 
 ### Earlier runs
 
@@ -210,12 +248,13 @@ Other targets:
 | `make flow-place` | Synthesis, floorplan and placement under `build/flow/` |
 | `make flow-final` | Clock trees, global and detailed routing, fill and the GDS (`6_final`) |
 | `make flow-eco` | Routed clock balance and timing ECO, refill and GDS (`7_eco`), the database that sign-off reads |
-| `make signoff` | Rebuilds the block to GDS, runs the project checks below on the last stage's database (`7_eco`) and the whole `signoff run`, whose figures it writes to `runs/signoff.csv`, then `make handoff` |
+| `make signoff` | Rebuilds the block to GDS, runs the project checks below and `make flow-hold-cells` on the last stage's database (`7_eco`) and the whole `signoff run`, whose figures it writes to `runs/signoff.csv`, then `make handoff` |
 | `make handoff` | The write-queue ECO on the last stage's database with its whole `signoff run` (`signoff-eco`), then the views of both databases (`views`) |
 | `make release` | `signoff run --release` on the frozen (`signoff/sakai_pbm.toml`) and the ECO (`signoff/sakai_pbm_eco.toml`) databases, after `make signoff` and `make handoff` |
 | `make scan-shift` | Flushes a pattern through every scan chain of a netlist (`SCAN_DATABASE`) |
 | `make check-targets` | Starting utilization at RTL freeze and the frozen core, SLVT share, outline and pin sides of the placed block; the current netlist's utilization is printed |
 | `make check-clock-trees` | Skew and insertion delay of both clocks at SS and FF against the plan (`CTS_DATABASE`) |
+| `make flow-hold-cells` | Counts the hold cells of a database (`HOLD_DATABASE`, default `7_eco`) by the pin that each one protects, and its scan hops within one clock leaf and stitch length |
 | `make flow-image-routed` | Draws `runs/sakai_pbm_routed.png` from the last stage's database (`7_eco`) |
 | `make views` | Hand-off views of the database that sign-off reads (`7_eco`) under `build/views/frozen/` (`VIEWS_DATABASE`), and of the ECO database under `build/views/eco/` when `VIEWS_ECO_DATABASE` names it, each checked by `scripts/check_views.py`; with both, `build/views/eco/port_slack.txt` compares their port slack (`scripts/compare_port_slack.py`) |
 | `make eco-source` | Copies the sources to `build/eco/src`, applies `eco/*.patch` there, generates the copy's cases and writes its design description |
