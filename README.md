@@ -124,17 +124,18 @@ Since commit d485e53 the scan chains are ordered again once the clock
 trees are built, so that consecutive flops share a clock leaf wherever
 they can, and the timing ECO repairs hold on the hops within one leaf to
 10 ps instead of 20 ps (block specification, section 13.5). Release
-1.0.1 does not have this change. Run 31 (`runs/31_scan_order.rst`) is one
-`make signoff` of d485e53 in a second checkout, a development run rather
-than a release run: its first start stopped at the clock trees on a
-`repair_design` call that the commit leaves out. Its frozen database
-signed off (SIGNOFF PASS, 28 checks) with every project check passing.
-Its write-queue ECO was stopped during its route, to leave the machine
-to the release run, so it was not checked on this database.
-The following table compares it with run 30, the frozen database of
-release 1.0.1. Power is the sign-off run's workload estimate at TT.
+1.0.1 does not have this change. Run 31 (`runs/31_scan_order.rst`), a
+development run of d485e53, judged it at the clock trees and the global
+route and derived the 10 ps margin. Run 32 (`runs/32_clean_signoff.rst`)
+is one `make signoff` of commit fdc1744, which has the same flow, on a
+fresh clone with `build/` linked to an empty folder, run alone. Its
+frozen database equals run 31's byte for byte and signed off (SIGNOFF
+PASS, 28 checks) with every project check passing, 1 h 52 min 21 s
+after the start. The following table compares it with run 30, the
+frozen database of release 1.0.1. Power is the sign-off run's workload
+estimate at TT.
 
-| Figure | Release 1.0.1, run 30 | Run 31 |
+| Figure | Release 1.0.1, run 30 | Run 32 |
 |---|---|---|
 | Hold cells (`hold*`), frozen database | 12,591 | 2,071 |
 | Scan hops within one clock leaf | 6,661 of 15,427 | 14,163 of 15,427 |
@@ -152,8 +153,9 @@ Run 30's stitch length was measured on its database by a script that was
 not committed, and equals the 26,940 um that `make flow-hold-cells` gives
 on a rebuild of its commit at the clock trees. The stitch is 51% longer,
 since the flops of a gated leaf spread over up to 36 um, and the
-workload power did not move. Release 1.1 needs one `make signoff` of a
-fresh clone of this change, and `make release`, which have not been run.
+workload power did not move. Release 1.1 also needs run 32's write-queue
+ECO, its views and `make release` to pass. The run record gives their
+results once they have ended.
 
 ### Earlier runs
 
