@@ -1001,7 +1001,9 @@ of the whole block moved the worst hold paths by 12 to 14 ps (runs 18, 19
 and 30). That route moves clock wires, and with them the arrival of one
 leaf against another, but both ends of a hop within one leaf by the same
 amount. Such hops are therefore repaired to 10 ps in the timing ECO, and
-every other endpoint to 20 ps.
+every other endpoint to 20 ps. In run 31 the hops within one leaf that
+had less than 25 ps before the timing ECO lost at most 4.9 ps by
+sign-off, and the least of them ended at 13.2 ps at FF.
 
 14 ECO intent
 =============

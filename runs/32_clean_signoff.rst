@@ -91,8 +91,96 @@ project's checks in the same target pass: ``check-targets`` (12 of 12),
 ``check-clock-trees`` (12 of 12), ``scan-shift`` (15,435 flops in 8
 chains, 0 mismatches) and ``four-state``.
 
-4. Write-queue ECO and views
-============================
+4. Write-queue ECO
+==================
 
-``make handoff`` then started the write-queue ECO on the database of
-section 3. It and the views had not ended when this section was written.
+``make handoff`` then took the write-queue ECO, whose scripts did not
+change, on the database of section 3.
+
+======================================  ==========  ===========
+Step                                    Ended at    Took
+======================================  ==========  ===========
+Patched synthesis (``1_synth.v``)       06:40:49    1 min 0 s
+Netlist patch and start                 06:41:07    18 s
+Placement, repair and global route      06:47:13    6 min 6 s
+Route of the whole block from guides    07:20:48    33 min 35 s
+Extraction, swap session and GDS        07:25:00    4 min 12 s
+Project checks and ``signoff run``      07:44:04    19 min 4 s
+Views of both databases                 07:50:24    6 min 20 s
+======================================  ==========  ===========
+
+The netlist patch added 519 cells and removed 106, as in runs 27 to 30.
+After legalization the stage had 579 new cells, mean move 3.14 um and
+largest 11.06 um, and none of the signed-off block's 81,505 cells moved.
+After the repair at the global route it had 789 new cells (run 30: 754).
+The new paths had +85.1 ps of setup at SS on the placement estimate
+after their repair and +54.3 ps on the global route after the repair
+there. The route of the whole block went 33397, 5300, 3820, 227, 12, 4,
+4 and 0 violations and took 33 min against run 30's 1 h 19 min. The
+last session swapped nothing (``clk`` skew at SS 51.0 ps before and
+after).
+
+Sign-off (``signoff run signoff/sakai_pbm_eco.toml --record``)::
+
+    SIGNOFF PASS sakai_pbm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The following table compares it with run 30's ECO database.
+
+=========================================  ========================  ========================
+Item (sign-off unless named)               ECO, run 30               ECO, run 32
+=========================================  ========================  ========================
+Setup func SS / TT / FF (ps)               +3.8 / +103.7 / +164.5    +10.3 / +139.3 / +193.5
+Setup shift SS / TT / FF (ps)              +797.6 / +881.0 / +924.3  +796.7 / +880.5 / +924.1
+TNS, every mode and corner                 0                         0
+Hold SS / TT / FF (ps)                     +6.8 / +10.5 / +5.6       +17.2 / +16.9 / +11.3
+Slew at SS, worst                          300.5 ps                  289.4 ps
+Capacitance, worst (FF)                    20.76 fF                  20.76 fF
+DRC deck / router violations               0 / 0                     0 / 0
+IR drop VDD / VSS                          1.157 / 1.373%            1.032 / 1.373%
+Power (TT, workload)                       169.2 mW                  169.2 mW
+Placed cells                               86,750                    76,201
+Cell area                                  12,901.3 um2              11,819.7 um2
+Cells added / removed / moved              754 / 106 / 0             789 / 106 / 0
+clk skew SS / FF (check-clock-trees)       52.1 / 49.0 ps            51.0 / 52.2 ps
+clk insertion SS (ps)                      313.3 to 365.4            316.3 to 367.3
+clk insertion FF (ps)                      185.1 to 234.1            184.5 to 236.7
+apb_pclk skew SS / FF                      4.2 / 4.1 ps              5.0 / 4.9 ps
+Port skew clk, worst mode                  25.5 ps                   21.7 ps
+Frozen ports, pins, order, outline, place  0 changes                 0 changes
+Verdict                                    PASS                      PASS
+=========================================  ========================  ========================
+
+The worst setup path at SS is ``u_bank3.a1_op[0]`` to
+``u_bank3.a1_hit_a2`` (+10.3 ps, +14.4 ps on the frozen database), and
+the worst hold path at FF is the frozen database's, ``line_data[299]``
+to ``u_line_path.u_lane0.g_slot[4].slot_data[43]`` (+11.3 ps). The
+project's checks on the ECO database pass: ``check-clock-trees`` (12 of
+12) and ``scan-shift`` (15,435 flops in 8 chains).
+
+5. Views
+========
+
+``make views`` built the views of both databases: ``VIEW CHECK PASS`` on
+each, and the ECO database has the frozen database's pins. Port slack
+under the hand-off SDC moved by more than 1 ps on 92 to 564 of the 716
+ports. The largest move is ``m_axi_awvalid`` setup, -25.1 ps in
+``func`` at SS (run 30: -16.4 ps), because the ECO routes the whole
+block again from its guides. The table is in the integration notes,
+section 9.
+
+6. Time and release
+===================
+
+The whole ``make signoff`` ran alone on the machine from 04:47:28 to
+07:50:24, 3 h 2 min 56 s, and ended with exit status 0 (run 30: 5 h 44
+min 11 s). ``make release`` then ran in the same checkout on these
+databases, from 08:13:24 to 08:39:03, and exited with status 0::
+
+    SIGNOFF PASS sakai_pbm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sakai_pbm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1 is the commit of the README that gives these lines, tagged
+``v1.1``. Every figure of section 3 meets the goals of the change: 2,071
+hold cells against at most 6,327, with every sign-off item and project
+check passing, and the write-queue ECO signed off again on the new
+frozen database.

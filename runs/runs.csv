@@ -35,3 +35,4 @@ run,record,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 30e,30_clean_signoff.rst,write-queue ECO on run 30's frozen database in the same make signoff (754 cells added; 0 moved; run 28's ECO repeated); routed 0 violations; one clk leaf buffer swapped to SLVT (skew 60.2 to 52.1 ps); SIGNOFF PASS sakai_pbm_eco (29 checks),3.8,0.0,5.6,0,0,12901.3,86750
 31,31_scan_order.rst,make signoff of d485e53 in a second checkout (development run; first start stopped at the clock trees on repair_design after the new stitch); scan chains ordered along the clock trees (14163 of 15427 hops within one leaf); hold cells 2071 (run 30: 12591); SIGNOFF PASS (28 checks); project checks pass,14.4,0.0,10.4,0,0,11740.5,75518
 32,32_clean_signoff.rst,make signoff from a clean checkout of fdc1744 on an empty build/ (frozen part 1 h 52 min); frozen database byte for byte run 31's; hold cells 2071; SIGNOFF PASS (28 checks); project checks pass,14.4,0.0,10.4,0,0,11740.5,75518
+32e,32_clean_signoff.rst,write-queue ECO on run 32's frozen database in the same make signoff (789 cells added; 0 moved); routed 0 violations; no swaps; SIGNOFF PASS sakai_pbm_eco (29 checks); make signoff 3 h 2 min 56 s with exit 0,10.3,0.0,11.3,0,0,11819.7,76201

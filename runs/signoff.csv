@@ -2,32 +2,32 @@ name,figure,value
 sakai_pbm,bench_appends_per_cycle,3.485
 sakai_pbm,bench_cycles,44877
 sakai_pbm,bench_lines_per_cycle,0.836
-sakai_pbm,cell_area_um2,12825.5
+sakai_pbm,cell_area_um2,11740.5
 sakai_pbm,core_area_um2,36135.5
 sakai_pbm,die_area_um2,37813.5
 sakai_pbm,excepted_endpoints,330
 sakai_pbm,exceptions,17
-sakai_pbm,hold_slack_ns,0.005959
+sakai_pbm,hold_slack_ns,0.010409
 sakai_pbm,max_delays_ns,1.0667
 sakai_pbm,period_ns,1.0667
-sakai_pbm,power_mw,169.143
-sakai_pbm,setup_slack_ns,0.013645
+sakai_pbm,power_mw,169.147
+sakai_pbm,setup_slack_ns,0.014443
 sakai_pbm,synth_cells,67092
 sakai_pbm,timed_endpoints,66847
-sakai_pbm,wire_length_um,697688
+sakai_pbm,wire_length_um,685876
 sakai_pbm_eco,bench_appends_per_cycle,3.485
 sakai_pbm_eco,bench_cycles,44877
 sakai_pbm_eco,bench_lines_per_cycle,0.836
-sakai_pbm_eco,cell_area_um2,12901.3
+sakai_pbm_eco,cell_area_um2,11819.7
 sakai_pbm_eco,core_area_um2,36135.5
 sakai_pbm_eco,die_area_um2,37813.5
 sakai_pbm_eco,excepted_endpoints,330
 sakai_pbm_eco,exceptions,17
-sakai_pbm_eco,hold_slack_ns,0.005618
+sakai_pbm_eco,hold_slack_ns,0.011336
 sakai_pbm_eco,max_delays_ns,1.0667
 sakai_pbm_eco,period_ns,1.0667
-sakai_pbm_eco,power_mw,169.184
-sakai_pbm_eco,setup_slack_ns,0.003772
+sakai_pbm_eco,power_mw,169.194
+sakai_pbm_eco,setup_slack_ns,0.010346
 sakai_pbm_eco,synth_cells,67296
 sakai_pbm_eco,timed_endpoints,66847
-sakai_pbm_eco,wire_length_um,727262
+sakai_pbm_eco,wire_length_um,715112

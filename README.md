@@ -28,95 +28,98 @@ run that covers each, and `doc/protocol_models.rst` the two Murphi models.
 
 ## Targets and measured results
 
-The figures come from run 30 (`runs/30_clean_signoff.rst`): one
-`make signoff` on a fresh clone of commit 668b86b with `build/` linked to
-an empty folder, run alone on the machine. It rebuilt the frozen database
-from the RTL to GDS, ran the project's checks and the whole `signoff run`
-on it, took the write-queue ECO on that database, ran its checks and its
-whole `signoff run`, and built the views of both. It exited with status
-0. Each figure is the sign-off run's unless the row names another source.
-Commit d485e53 changed the scan chains and the timing ECO's hold repair,
-so the table is that of release 1.0.1, not of the current flow (below).
+The figures of release 1.1 come from run 32 (`runs/32_clean_signoff.rst`):
+one `make signoff` on a fresh clone of commit fdc1744 with `build/`
+linked to an empty folder, run alone on the machine. It rebuilt the
+frozen database from the RTL to GDS, ran the project's checks and the
+whole `signoff run` on it, took the write-queue ECO on that database, ran
+its checks and its whole `signoff run`, and built the views of both. It
+exited with status 0. Release 1.0.1's frozen figures (run 30,
+`runs/30_clean_signoff.rst`) stand beside them. Each figure is the
+sign-off run's unless the row names another source.
 
-| Target | Specification | Frozen, run 30 | ECO, run 30 |
-|---|---|---|---|
-| Setup and hold after the clock trees, SS and FF | no negative slack | setup +8.6 ps (SS), hold +13.0 ps (SS) and +8.6 ps (FF) | new paths +73.4 ps at SS on placement estimates, +40.9 ps on the global route after its repair; the block +3.8 ps (SS), hold +6.8 ps (SS) and +5.6 ps (FF) after the route |
-| Global route overflow | none before detailed routing | 0 | 0 |
-| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block) |
-| Setup, extracted parasitics | no negative slack | func +13.6 ps at SS, +118.5 ps at TT, +176.7 ps at FF; shift +796.9, +880.5 and +923.9 ps; TNS 0 | func +3.8 ps at SS, +103.7 ps at TT, +164.5 ps at FF; shift +797.6, +881.0 and +924.3 ps; TNS 0 |
-| Hold, extracted parasitics | no negative slack | +6.0 ps at SS, +9.9 ps at TT, +6.4 ps at FF (func and shift); TNS 0 | +6.8 ps at SS, +10.5 ps at TT, +5.6 ps at FF; TNS 0 |
-| Slew and capacitance | within Liberty's limits | no pin over (worst slew 298.0 ps against 320 ps at SS; capacitance 20.85 fF against 23.04 fF) | no pin over (worst slew 300.5 ps at SS; capacitance 20.76 fF) |
-| Standard cells | about 48,000 (limit 96,000) | 67,092 synthesized, 86,102 placed | 67,296 synthesized from the patched RTL, 86,750 placed |
-| Macros | 22 | 22 | 22 |
-| SLVT share | at most 25% | 11.3% of synthesized cells, 10.8% of placed cells at placement | not measured |
-| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.44% at the floorplan and 63.1% after the timing ECO (run 30, measured) | 63.4% after the ECO (run 30, outline frozen) |
-| Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same (frozen) |
-| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 53.5 ps (SS) and 49.4 ps (FF), insertion 309.5 to 363.0 ps (SS) and 184.4 to 233.8 ps (FF); apb_pclk 4.1 ps at both, insertion up to 96.8 ps (SS) and 57.1 ps (FF) | clk skew 52.1 ps (SS) and 49.0 ps (FF), insertion 313.3 to 365.4 ps (SS) and 185.1 to 234.1 ps (FF); apb_pclk 4.2 and 4.1 ps, insertion up to 96.8 ps (SS) and 57.2 ps (FF) |
-| Port register arrival | within 5% of the period or 30 ps of the mean | 25.2 ps at SS in func (limit 53.3 ps); 26.5 ps in shift | 25.5 ps at SS, the worst of both modes |
-| Hold buffers on macro inputs | recorded | 34 of 5,073 after the clock trees | no change |
-| Static IR drop per rail | 2% | 1.163% on VDD, 1.373% on VSS (estimate: abstract macros) | 1.157% and 1.373% (estimate) |
-| Power, workload | recorded | 169.1 mW at TT, 146.9 mW of it in the macros (estimate) | 169.2 mW (estimate) |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 |
-| LVS (connectivity traced from the GDS) | clean | clean | clean |
-| Appends a cycle, sustained workload | at least 1.8 | 3.485 (bench run `workload`) | 3.485 on the patched RTL |
-| Lines a cycle, sustained workload | at least 0.45 | 0.836 (bench run `workload`) | 0.836 on the patched RTL |
-| Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL |
-| ECO added cells | under 1,000 |  | 754 (519 from the netlist patch, 235 repair buffers), 106 removed, 2 resized in place, 0 moved |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks; frozen ports, pins, pin order, outline and placement unchanged |
-| Release bars (`make release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` | `SIGNOFF PASS sakai_pbm_eco: 30 passed` |
-| `make signoff` wall time | | 5 h 44 min 11 s (run 30) for both databases and the views, exit status 0 | |
+| Target | Specification | Frozen, run 32 | ECO, run 32 | Frozen, release 1.0.1 (run 30) |
+|---|---|---|---|---|
+| Setup and hold after the clock trees, SS and FF | no negative slack | setup +8.3 ps (SS), hold +25.8 ps (SS) and +8.9 ps (FF) | new paths +85.1 ps at SS on placement estimates, +54.3 ps on the global route after its repair; the block +10.3 ps (SS), hold +17.2 ps (SS) and +11.3 ps (FF) after the route | setup +8.6 ps (SS), hold +13.0 ps (SS) and +8.6 ps (FF) |
+| Global route overflow | none before detailed routing | 0 | 0 | 0 |
+| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block) | 0 |
+| Setup, extracted parasitics | no negative slack | func +14.4 ps at SS, +143.3 ps at TT, +197.2 ps at FF; shift +796.4, +880.3 and +924.0 ps; TNS 0 | func +10.3 ps at SS, +139.3 ps at TT, +193.5 ps at FF; shift +796.7, +880.5 and +924.1 ps; TNS 0 | func +13.6, +118.5 and +176.7 ps; shift +796.9, +880.5 and +923.9 ps |
+| Hold, extracted parasitics | no negative slack | +13.4 ps at SS, +15.5 ps at TT, +10.4 ps at FF (func and shift); TNS 0 | +17.2 ps at SS, +16.9 ps at TT, +11.3 ps at FF; TNS 0 | +6.0, +9.9 and +6.4 ps |
+| Slew and capacitance | within Liberty's limits | no pin over (worst slew 292.1 ps against 320 ps at SS; capacitance 21.02 fF against 23.04 fF) | no pin over (worst slew 289.4 ps at SS; capacitance 20.76 fF) | no pin over (298.0 ps; 20.85 fF) |
+| Standard cells | about 48,000 (limit 96,000) | 67,092 synthesized, 75,518 placed | 67,296 synthesized from the patched RTL, 76,201 placed | 67,092 synthesized, 86,102 placed |
+| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 2,071 | not counted | 12,591 |
+| Cell area | recorded | 11,740.5 um2 | 11,819.7 um2 | 12,825.5 um2 |
+| Macros | 22 | 22 | 22 | 22 |
+| SLVT share | at most 25% | 11.3% of synthesized cells, 10.8% of placed cells at placement | not measured | the same |
+| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.44% at the floorplan and 60.14% after the timing ECO (measured) | 60.36% after the ECO (outline frozen) | 56.44% at the floorplan, 63.15% after the timing ECO |
+| Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same (frozen) | the same |
+| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 54.7 ps (SS) and 50.6 ps (FF), insertion 312.6 to 367.3 ps (SS) and 184.2 to 234.8 ps (FF); apb_pclk 5.3 and 5.4 ps, insertion up to 97.8 ps (SS) and 58.3 ps (FF) | clk skew 51.0 ps (SS) and 52.2 ps (FF), insertion 316.3 to 367.3 ps (SS) and 184.5 to 236.7 ps (FF); apb_pclk 5.0 and 4.9 ps, insertion up to 97.0 ps (SS) and 57.7 ps (FF) | clk skew 53.5 ps (SS) and 49.4 ps (FF), insertion up to 363.0 ps (SS) |
+| Port register arrival | within 5% of the period or 30 ps of the mean | 21.1 ps at SS in func and in shift (limit 53.3 ps) | 21.7 ps at SS, the worst of both modes | 25.2 ps in func, 26.5 ps in shift |
+| Hold buffers on macro inputs | recorded | 37 of 469 after the clock trees | no change | 34 of 5,073 |
+| Static IR drop per rail | 2% | 1.031% on VDD, 1.373% on VSS (estimate: abstract macros) | 1.032% and 1.373% (estimate) | 1.163% and 1.373% |
+| Power, workload | recorded | 169.1 mW at TT, 146.9 mW of it in the macros (estimate) | 169.2 mW (estimate) | 169.1 mW, 146.9 mW in the macros |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 | 0 |
+| LVS (connectivity traced from the GDS) | clean | clean | clean | clean |
+| Appends a cycle, sustained workload | at least 1.8 | 3.485 (bench run `workload`) | 3.485 on the patched RTL | 3.485 |
+| Lines a cycle, sustained workload | at least 0.45 | 0.836 (bench run `workload`) | 0.836 on the patched RTL | 0.836 |
+| Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL | the same |
+| ECO added cells | under 1,000 |  | 789 (519 from the netlist patch, 270 repair buffers), 106 removed, 15 resized or moved by the stage, 0 moved by sign-off's frozen check | 754 on its ECO database |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks; frozen ports, pins, pin order, outline and placement unchanged | SIGNOFF PASS, 28 checks |
+| Release bars (`make release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` | `SIGNOFF PASS sakai_pbm_eco: 30 passed` | `SIGNOFF PASS sakai_pbm: 29 passed` |
+| `make signoff` wall time | | 3 h 2 min 56 s (run 32) for both databases and the views, exit status 0; the frozen part 1 h 52 min 21 s | | 5 h 44 min 11 s |
 
 ## Status
 
-**Release 1.0.1** is the commit that adds this paragraph, tagged
-`v1.0.1`. The block is **signed off in full**: run 30, one
-`make signoff` of commit 668b86b on an empty `build/`, ended with exit
-status 0 after 5 h 44 min 11 s (18:52:35 to 00:36:46), with SIGNOFF
-PASS for `sakai_pbm` and `sakai_pbm_eco` and every project check
-passing, and `make release` then passed on its databases. The frozen database to GDS and its
-sign-off took 3 h 17 min 29 s.
+**Release 1.1** is the commit that adds this paragraph, tagged `v1.1`.
+The block is **signed off in full**: run 32, one `make signoff` of commit
+fdc1744 on an empty `build/`, ended with exit status 0 after 3 h 2 min
+56 s (04:47:28 to 07:50:24), with SIGNOFF PASS for `sakai_pbm` and
+`sakai_pbm_eco` and every project check passing, and `make release` then
+passed on its databases. Release 1.0.1 (tag `v1.0.1`) had the scan chains
+stitched by placement alone and 12,591 hold cells.
 
-Closed in run 30:
+Closed in run 32:
 
 - `signoff run signoff/sakai_pbm.toml`: SIGNOFF PASS, 28 checks passed.
 - `signoff run signoff/sakai_pbm_eco.toml`: SIGNOFF PASS, 29 checks
-  passed, with 754 cells added against the goal of under 1,000 and the
+  passed, with 789 cells added against the goal of under 1,000 and the
   frozen ports, pins, pin order, outline and placement unchanged.
 - `signoff run --release` (`make release`) on both databases:
   `SIGNOFF PASS sakai_pbm: 29 passed` and
-  `SIGNOFF PASS sakai_pbm_eco: 30 passed` (00:39:46 to 01:28:29, one after the other, on run 30's
-  databases in its checkout).
+  `SIGNOFF PASS sakai_pbm_eco: 30 passed` (08:13:24 to 08:39:03, on run
+  32's databases in its checkout).
 - The project's checks: `check-targets` (12 of 12) and `four-state`
   pass, `check-clock-trees` and `scan-shift` (15,435 flops in 8 chains)
   pass on both databases, and the views of both databases pass
   `scripts/check_views.py`, with the ECO database's pins equal to the
   frozen ones.
-- Utilization is judged as the specification states it: the starting
-  56% sized the outline at RTL freeze, and run 12's netlist fills the
-  frozen core to 55.93%, within a site and a row of 56%. The current
-  netlist's 56.44% at the floorplan is measured, since the outline is
-  frozen and later netlists do not move it (block specification,
-  section 10.1).
+- Hold cells: 2,071 on the frozen database, against the goal of at most
+  6,327 (half of run 29's 12,655) and release 1.0.1's 12,591 (section
+  below).
 
 Open:
 
-- Runs 29 and 30 ran the same flow on one machine and ended on
-  different routes. `optimize_mirroring` after legalization left four
-  cells in other orientations, the same call after hold repair at the
-  clock trees mirrored one cell fewer, and run 30's clock-tree database
-  is byte for byte run 26's. From there run 30 repeated run 26's routes
-  and run 28's swaps. Both routes sign off, but a rebuild ends on one of
-  at least two databases, and which one cannot be told beforehand.
-- The ECO database's setup margin at SS is +3.8 ps, on the output path
-  from `u_core_reset_sync.released` to `m_axi_awvalid` (+20.2 ps on the
-  frozen database), because the ECO routes the whole block again from
-  its guides.
+- The flow is not repeatable at placement. `optimize_mirroring` after
+  legalization left one cell of run 32 in another orientation than in
+  run 31, and runs 29 and 30 ended on different routes for the same
+  reason. Runs 31 and 32 then wrote the same clock-tree and final
+  databases byte for byte, but a rebuild may still end on another
+  database, and which one cannot be told beforehand.
+- The ECO routes the whole block again from its guides, so the port
+  slack moves, by up to -25.1 ps on `m_axi_awvalid` setup in `func` at
+  SS (integration notes, section 9). The ECO database's worst setup at SS
+  is +10.3 ps, inside bank 3.
 - The ECO's new cells do not stand in the area that the floorplan
   reserved beside the free path. Three attempts that held them there
   missed setup at SS after the route (runs 20, 23 and 25, below); the
   stage places them among the cells that they connect to, and none of
   the signed-off block's cells moved.
+- The scan stitch is 51% longer than the placement stitch, and the
+  workload power did not fall with the hold cells (169.1 mW in both
+  releases).
 - Three mutants survive; their reasons are below.
+- The tags `v1.0` and `v1.0.1` were not built again after this change.
+  Their commits are unchanged.
 
 ### Scan chains along the clock trees
 
@@ -153,9 +156,7 @@ Run 30's stitch length was measured on its database by a script that was
 not committed, and equals the 26,940 um that `make flow-hold-cells` gives
 on a rebuild of its commit at the clock trees. The stitch is 51% longer,
 since the flops of a gated leaf spread over up to 36 um, and the
-workload power did not move. Release 1.1 also needs run 32's write-queue
-ECO, its views and `make release` to pass. The run record gives their
-results once they have ended.
+workload power did not move.
 
 ### Earlier runs
 
