@@ -90,6 +90,7 @@ module pbm_bank
 
   output logic         sweep_done,
   output logic [7:0]   sweep_seq,
+  input  logic         notice_sent,
 
   output logic         init_done
 );
@@ -190,6 +191,7 @@ module pbm_bank
   logic         app_hold;
   logic         wake;
   logic         sweep_wake;
+  logic [1:0]   sweeps_ahead;
 
   // Credits and sequence numbers
   logic [2:0]   credits;
@@ -423,7 +425,7 @@ module pbm_bank
 
   assign pass_run      = !sweep_walk && !sweep_drain;
   assign app_can_start = init_done && pass_run && !app_hold && app_entry_valid && !app_entry_eop;
-  assign eop_start     = init_done && pass_run && !a1_holds_append && head_valid && head_eop;
+  assign eop_start     = init_done && pass_run && !a1_holds_append && head_valid && head_eop && !sweeps_ahead[1];
 
   // A flush cannot be refused in A1, so its close slot and line credit
   // are reserved here, from registered values only.
@@ -1037,6 +1039,17 @@ module pbm_bank
   always_ff @(posedge clk) begin
     if (sweep_drain && sweep_closes == 8'd0)
       sweep_seq <= taken_count;
+  end
+
+  // Finished sweeps whose notice has not gone. The overflow controller
+  // counts two for each bank, so a sweep starts only while fewer than two
+  // are held. This count rises a cycle before the controller's and falls
+  // a cycle after it, so it is never the lower of the two.
+  always_ff @(posedge clk) begin
+    if (rst)
+      sweeps_ahead <= 2'd0;
+    else
+      sweeps_ahead <= sweeps_ahead + {1'b0, sweep_drain && sweep_closes == 8'd0} - {1'b0, notice_sent};
   end
 
   // ----------------------------------------------------------------

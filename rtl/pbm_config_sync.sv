@@ -55,6 +55,9 @@ module pbm_config_sync
   logic snapshot_req;
   logic snapshot_ack;
   logic snapshot_ack_apb;
+  logic snapshot_ack_seen;
+  logic snapshot_reset;
+  logic snapshot_reset_apb;
 
   pbm_sync u_commit_ack_sync (
     .clk      (pclk),
@@ -70,6 +73,16 @@ module pbm_config_sync
     .data_out (snapshot_ack_apb)
   );
 
+  // The snapshot acknowledge takes one more stage than the core's reset
+  // flag, so that an acknowledge sent before a core reset reaches the load
+  // no earlier than the flag that the reset raised with it.
+  pbm_sync u_snapshot_reset_sync (
+    .clk      (pclk),
+    .rst      (prst),
+    .data_in  (snapshot_reset),
+    .data_out (snapshot_reset_apb)
+  );
+
   always_ff @(posedge pclk) begin
     if (prst) begin
       commit_req   <= 1'b0;
@@ -80,7 +93,7 @@ module pbm_config_sync
       end else if (commit_start) begin
         commit_req <= 1'b1;
       end
-      if (snapshot_ack_apb) begin
+      if (snapshot_load) begin
         snapshot_req <= 1'b0;
       end else if (snapshot_start) begin
         snapshot_req <= 1'b1;
@@ -88,9 +101,20 @@ module pbm_config_sync
     end
   end
 
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      snapshot_ack_seen <= 1'b0;
+    end else begin
+      snapshot_ack_seen <= snapshot_ack_apb;
+    end
+  end
+
+  // An acknowledge met by the core's reset flag was sent before a core
+  // reset. It loads nothing, and the request stays raised until the core
+  // acknowledges a capture taken after the reset.
   assign commit_pending   = commit_req | commit_ack_apb;
-  assign snapshot_pending = snapshot_req | snapshot_ack_apb;
-  assign snapshot_load    = snapshot_req & snapshot_ack_apb;
+  assign snapshot_pending = snapshot_req | snapshot_ack_seen;
+  assign snapshot_load    = snapshot_req & snapshot_ack_seen & ~snapshot_reset_apb;
 
   // ------------------------------------------------------------------
   // APB reset seen from the core
@@ -209,10 +233,15 @@ module pbm_config_sync
   // ------------------------------------------------------------------
   // Snapshot request in the core
   // ------------------------------------------------------------------
-  // The holding register changes only on a rising request, so it is stable
-  // from the acknowledge until the APB side has dropped its request.
+  // A four-phase handshake. The core takes a capture only while it sees
+  // the APB side's acknowledge low, so the holding registers never change
+  // while the APB side may load them. A core reset drops the acknowledge
+  // and raises snapshot_reset, which stays up until the APB side's
+  // acknowledge is seen low, so an acknowledge sent before the reset loads
+  // nothing once the flag has reached the APB side, and a request still
+  // raised is captured again after the reset.
   logic snapshot_req_core;
-  logic snapshot_req_seen;
+  logic snapshot_ack_core;
   logic snapshot_take;
 
   pbm_sync u_snapshot_req_sync (
@@ -222,18 +251,29 @@ module pbm_config_sync
     .data_out (snapshot_req_core)
   );
 
-  assign snapshot_take = snapshot_req_core & ~snapshot_req_seen & ~snapshot_ack & ~apb_hold;
+  pbm_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_snapshot_seen_sync (
+    .clk      (clk),
+    .rst      (rst),
+    .data_in  (snapshot_ack_seen),
+    .data_out (snapshot_ack_core)
+  );
+
+  assign snapshot_take = snapshot_req_core & ~snapshot_ack & ~snapshot_ack_core & ~apb_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      snapshot_req_seen <= 1'b0;
-      snapshot_ack      <= 1'b0;
+      snapshot_ack   <= 1'b0;
+      snapshot_reset <= 1'b1;
     end else begin
-      snapshot_req_seen <= snapshot_req_core;
       if (snapshot_take) begin
         snapshot_ack <= 1'b1;
       end else if (!snapshot_req_core) begin
         snapshot_ack <= 1'b0;
+      end
+      if (!snapshot_ack_core) begin
+        snapshot_reset <= 1'b0;
       end
     end
   end

@@ -24,7 +24,8 @@ module pbm_expander
   output logic [BANKS-1:0]         app_eop,
 
   output logic                     err_command,
-  output logic                     err_box
+  output logic                     err_box,
+  output logic                     eop_taken
 );
 
   localparam int TILE_X_W = 7;
@@ -100,6 +101,10 @@ module pbm_expander
   assign input_is_eop  = input_command == CMD_EOP;
   assign input_box_bad = (input_x_min > input_x_max) | (input_y_min > input_y_max);
   assign input_take    = input_valid & (input_is_eop | (input_is_prim & ~input_box_bad));
+
+  // An end-of-pass command counts as taken from the cycle after its
+  // handshake, while it waits in the input register or the queue.
+  assign eop_taken     = input_valid & input_is_eop;
 
   always_ff @(posedge clk) begin
     if (rst) begin

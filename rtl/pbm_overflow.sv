@@ -46,6 +46,7 @@ module pbm_overflow
 
   input  logic                          eop_taken,
   input  logic                          notice_accepted,
+  output logic                          notice_sent,
 
   output logic                          pr_valid,
   input  logic                          pr_ready,
@@ -196,6 +197,9 @@ module pbm_overflow
   logic [2:0]          best_index;
   logic [ENTRIES-1:0]  best_select;
   logic [2:0]          least_index;
+
+  logic [1:0]          scan_bank;
+  logic [INDEX_W-1:0]  scan_index;
 
   // ------------------------------------------------------------------
   // Table lookups
@@ -384,12 +388,20 @@ module pbm_overflow
   // ------------------------------------------------------------------
   // Flush selection
   // ------------------------------------------------------------------
+  // A flush goes to the largest table bin, else to a parked bin. A bank
+  // may wait on a parked bin whose flush was refused while the table holds
+  // no eligible bin and no partial render is in flight to free memory. The
+  // lists that hold the memory are then all outside the table, so the bins
+  // are flushed in turn, bank by bank, one at a time. A bin that is not
+  // OPEN refuses, and the scan moves on.
   logic               pick_allowed;
   logic               table_any;
   logic               pick_table;
   logic [BANKS-1:0]   parked_candidate;
+  logic [BANKS-1:0]   parked_refused;
   logic               pick_parked;
   logic [1:0]         parked_bank;
+  logic               pick_scan;
   logic               send;
   logic [1:0]         send_bank;
   logic [INDEX_W-1:0] send_index;
@@ -400,7 +412,8 @@ module pbm_overflow
     pick_table   = pick_allowed & ((entry_valid & ~entry_busy & best_select) != '0);
 
     for (int b = 0; b < BANKS; b++) begin
-      parked_candidate[b] = parked_q[b] & ~parked_busy[b] & ~(refused[b] & refused_index[b] == parked_index_q[b]);
+      parked_refused[b]   = refused[b] & (refused_index[b] == parked_index_q[b]);
+      parked_candidate[b] = parked_q[b] & ~parked_busy[b] & ~parked_refused[b];
     end
     pick_parked = pick_allowed & ~table_any & (|parked_candidate);
     parked_bank = '0;
@@ -410,9 +423,23 @@ module pbm_overflow
       end
     end
 
-    send       = pick_table | pick_parked;
-    send_bank  = pick_table ? entry_bank[best_index]  : parked_bank;
-    send_index = pick_table ? entry_index[best_index] : parked_index_q[parked_bank];
+    pick_scan = pick_allowed & (&slot_is_free) & ~table_any & ~(|parked_candidate) & (|(parked_q & parked_refused));
+
+    send       = pick_table | pick_parked | pick_scan;
+    send_bank  = pick_table ? entry_bank[best_index]  : pick_parked ? parked_bank : scan_bank;
+    send_index = pick_table ? entry_index[best_index] : pick_parked ? parked_index_q[parked_bank] : scan_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      scan_bank  <= '0;
+      scan_index <= '0;
+    end else if (pick_scan) begin
+      scan_bank  <= scan_bank + 2'd1;
+      if (scan_bank == 2'd3) begin
+        scan_index <= scan_index + 1'b1;
+      end
+    end
   end
 
   // ------------------------------------------------------------------
@@ -499,7 +526,9 @@ module pbm_overflow
   // End-of-pass tracking
   // ------------------------------------------------------------------
   // A bank may finish the sweep of the next pass before the notice of the
-  // current one goes out, so each bank keeps two finished sweeps.
+  // current one goes out, so each bank keeps two finished sweeps. A bank
+  // starts no sweep while it holds two finished sweeps without a notice
+  // (notice_sent), so a third is never reported here.
   logic [BANKS-1:0]   sweep_rise;
   logic [BANKS-1:0]   sweep_ready;
   logic               notice;
@@ -759,5 +788,14 @@ module pbm_overflow
   end
 
   assign eop_pending = eop_count != '0;
+
+  // Each notice, a cycle late, for the banks' count of finished sweeps
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      notice_sent <= 1'b0;
+    end else begin
+      notice_sent <= notice;
+    end
+  end
 
 endmodule

@@ -235,6 +235,8 @@ module sakai_pbm
   logic                          pr_restore;
   logic                          eop_pending;
   logic                          notice_accepted;
+  logic                          notice_sent;
+  logic                          eop_taken;
   logic                          lists_idle;
   logic [BANKS-1:0]              bins_idle;
   logic [BANKS*2-1:0]            parked_class;
@@ -280,7 +282,8 @@ module sakai_pbm
     .app_addr    (app_addr),
     .app_eop     (app_eop),
     .err_command (err_command),
-    .err_box     (err_box)
+    .err_box     (err_box),
+    .eop_taken   (eop_taken)
   );
 
   // ------------------------------------------------------------------
@@ -361,6 +364,7 @@ module sakai_pbm
     .bins_idle          (bins_idle[0]),
     .sweep_done         (sweep_done[0]),
     .sweep_seq          (sweep_seq[0*8 +: 8]),
+    .notice_sent        (notice_sent),
     .init_done          (bank_init_done[0])
   );
 
@@ -439,6 +443,7 @@ module sakai_pbm
     .bins_idle          (bins_idle[1]),
     .sweep_done         (sweep_done[1]),
     .sweep_seq          (sweep_seq[1*8 +: 8]),
+    .notice_sent        (notice_sent),
     .init_done          (bank_init_done[1])
   );
 
@@ -517,6 +522,7 @@ module sakai_pbm
     .bins_idle          (bins_idle[2]),
     .sweep_done         (sweep_done[2]),
     .sweep_seq          (sweep_seq[2*8 +: 8]),
+    .notice_sent        (notice_sent),
     .init_done          (bank_init_done[2])
   );
 
@@ -595,6 +601,7 @@ module sakai_pbm
     .bins_idle          (bins_idle[3]),
     .sweep_done         (sweep_done[3]),
     .sweep_seq          (sweep_seq[3*8 +: 8]),
+    .notice_sent        (notice_sent),
     .init_done          (bank_init_done[3])
   );
 
@@ -728,8 +735,9 @@ module sakai_pbm
     .resp_count         (resp_count),
     .list_freed_valid   (list_freed_valid),
     .list_freed_handle  (list_freed_handle),
-    .eop_taken          (app_valid[0] & app_ready[0] & app_eop[0]),
+    .eop_taken          (eop_taken),
     .notice_accepted    (notice_accepted),
+    .notice_sent        (notice_sent),
     .pr_valid           (pr_valid),
     .pr_ready           (pr_ready),
     .pr_kind            (pr_kind),

@@ -91,8 +91,8 @@ reason = "each reset is asserted asynchronously and released through its own two
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_sync.commit_req", "u_config_sync.commit_ack", "u_config_sync.snapshot_req",
-          "u_config_sync.snapshot_ack"]
-reason = "request and acknowledge of the commit and snapshot four-phase handshakes, each through a two-stage pbm_sync"
+          "u_config_sync.snapshot_ack", "u_config_sync.snapshot_ack_seen", "u_config_sync.snapshot_reset"]
+reason = "request and acknowledge of the commit and snapshot four-phase handshakes, the APB side's snapshot acknowledge returned to the core, and the core's snapshot reset flag, each through a two-stage pbm_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -107,4 +107,4 @@ reason = "the commit holding registers are stable from the COMMIT write until th
 [[crossing]]
 scheme = "qualified"
 from   = ["snap_status", "snap_errors", "snap_free_units", "snap_free_descs"]
-reason = "the snapshot registers change only on a rising synchronized snapshot request, and the APB side loads them when the synchronized acknowledge meets its own request"
+reason = "the core changes the snapshot registers only while it sees the APB side's acknowledge low, and the APB side loads them only while its acknowledge is high and the core's snapshot reset flag is low, so an acknowledge sent before a core reset loads nothing once the reset flag has reached the APB side"
