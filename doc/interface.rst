@@ -298,14 +298,15 @@ has no effect and sets ERRORS[2].
 3.7 AXI use
 -----------
 
-Every transaction is a single 32-byte beat with ID 0. The AW and W of one
-line are raised in the same cycle, W data are in the same order as the
-addresses, and either handshake of a line may complete first. At most 32
-writes are outstanding, counting from the AW handshake to the B response,
-and no further AW is raised while 32 are. B responses are expected in AW
-order and are taken at once (``m_axi_bready`` is high outside reset and
-initialization). A non-zero ``m_axi_bresp`` sets ERRORS[3]. The line is not
-written again and counts as written.
+Every transaction is a single 32-byte beat with ID 0. The AW and W
+channels each present the queued lines oldest first, and neither waits for
+the other. W data are therefore in address order, and either channel may
+lead the other by up to the 16 lines of the write queue. At most 32 writes
+are outstanding, counting from the AW handshake to the B response, and only
+AW stops while 32 are. B responses are expected in AW order and are taken
+at once (``m_axi_bready`` is high outside reset and initialization). A
+non-zero ``m_axi_bresp`` sets ERRORS[3]. The line is not written again and
+counts as written.
 
 4 Registers
 ===========
@@ -343,8 +344,9 @@ WATERMARK and DESC_RESERVE hold at the write to COMMIT, and the core applies
 them together. CTRL[0], WATERMARK and DESC_RESERVE take effect at once. A
 POOL_BASE that differs from the running pool base is applied only if the
 block was disabled before this commit and holds no chunk (STATUS[3]).
-Otherwise it is ignored and ERRORS[4] is set. CTRL[1] keeps its value, and
-every commit applied while it is 1 clears the error bits. Registers written
+Otherwise it is ignored and ERRORS[4] is set. CTRL[1] keeps its value.
+Every commit applied while it is 1 clears the error bits, and a pool base
+refused by that commit sets ERRORS[4] after the clear. Registers written
 while a commit is pending take effect at the next commit. A write to COMMIT
 or SNAPSHOT while the same handshake is pending has no effect.
 
@@ -558,12 +560,12 @@ specification, sections 2 and 6.
 |                                | takes reset values or a mix from an APB reset.                 |
 +--------------------------------+----------------------------------------------------------------+
 | Commit against a core reset    | The core takes reset values and stays disabled. A commit whose |
-|                                | request rose three or more clk cycles before the core reset    |
-|                                | ended is acknowledged after the reset but not applied, and     |
-|                                | STATUS[1] stays set. A commit whose request rises after the    |
-|                                | reset has ended is applied and clears STATUS[1]. Between the   |
-|                                | two, the commit may be applied or not, and STATUS[1] shows     |
-|                                | which.                                                         |
+|                                | COMMIT write completed at an ``apb_pclk`` edge three or more   |
+|                                | clk cycles before the core reset ended is acknowledged after   |
+|                                | the reset but not applied, and STATUS[1] stays set. A commit   |
+|                                | whose COMMIT write completes after the reset has ended is      |
+|                                | applied and clears STATUS[1]. Between the two, the commit may  |
+|                                | be applied or not, and STATUS[1] shows which.                  |
 +--------------------------------+----------------------------------------------------------------+
 | Snapshot against either reset  | A snapshot whose request is still raised when the core reset   |
 |                                | ends completes after it. An APB reset abandons a snapshot in   |

@@ -33,7 +33,8 @@ write master. The sustained workload of the testbench must reach at least
 95d3b54 measured 3.485 appends and 0.836 lines a cycle. The expander width
 is the parameter ``APPENDS_PER_CYCLE``, 4 as planned. A width of 2 is
 accepted if trial synthesis shows that 4 cannot close, at half the peak
-append rate.
+append rate. At width 2 the targets are 0.9 appends and 0.225 lines a
+cycle.
 
 2 Screen, bins and banks
 ========================
@@ -68,13 +69,16 @@ marks the tiles of the bin that lie inside the tile box.
 
 A window is issued only when every bank with a valid append in it can take
 that append, and one window is issued a cycle. A box of nx by ny bins
-therefore holds the tiler link for ceil(nx/2) x ceil(ny/2) cycles. A 2x2
+therefore takes ceil(nx/2) x ceil(ny/2) cycles, which is the rate at which
+the tiler link takes such boxes. While a primitive is expanded, the link's
+input register and two-word queue take up to two further words. A 2x2
 group takes one cycle wherever it lies, because windows start at the box's
 own corner rather than at even coordinates. In the bench run ``workload``
-on commit 95d3b54, 2x2-bin boxes at odd origins held the tiler link for
-1.047 cycles each on average. A full-screen primitive takes
-128 cycles. With ``APPENDS_PER_CYCLE`` = 2, half a window is issued a cycle,
-the banks with ``py`` = 0 first.
+on commit 95d3b54, 2x2-bin boxes at odd origins took 1.047 cycles each on
+average. A full-screen primitive takes 128 cycles. With
+``APPENDS_PER_CYCLE`` = 2, half a window is issued a cycle, the banks with
+``py`` = 0 first, and a half with no valid append is skipped. A box one bin
+row high then takes ceil(nx/2) cycles, as at width 4.
 
 Appends of one primitive leave in window order, and each bank sees its
 appends in tiler order. An end-of-pass command reaches all four banks in
@@ -416,13 +420,14 @@ Each bank sends at most one line a cycle and holds four credits, one for
 each of its line slots in the lanes. Lane k holds bits [64k+63:64k] of every
 line slot, clock-gated by slot, and its slice of the W register. The 16
 line slots form the AXI write queue, with an address tag for each beside
-the tracker's free path. One line a cycle moves into the AW and W registers,
-which are loaded together, oldest first across all banks. A queue entry is
-freed, and its credit returned, only when both the AW and the W handshake
-of its line are done.
+the tracker's free path. The AW and W registers are loaded from separate
+pointers, each with at most one line a cycle, oldest first across all
+banks. Neither channel waits for the other, and either may lead the other
+by up to the 16 queued lines. A queue entry is freed, and its credit
+returned, only when both the AW and the W handshake of its line are done.
 
 B responses are counted for each bank through a 32-entry order FIFO of
-bank numbers, one entry for each AW, and no AW is raised while the FIFO is
+bank numbers, one entry for each AW, and only AW stops while the FIFO is
 full. At one line a cycle the number of writes outstanding equals the
 write response latency in cycles, so the FIFO keeps the peak rate for a
 latency of up to 32 cycles (34 ns) from the AW handshake to the B response.
@@ -505,7 +510,8 @@ commit 95d3b54 the response took at most 4 cycles.
 ---------------------------
 
 A write to COMMIT copies CTRL, POOL_BASE, WATERMARK and DESC_RESERVE into a
-commit holding register in the APB domain and then raises the request.
+commit holding register in the APB domain and raises the request, both at
+the ``apb_pclk`` edge that completes the write.
 The holding register has no reset, and a second COMMIT is ignored while
 one is pending, so the core samples stable data. An APB reset can drop the
 request but cannot change the data, and a commit is applied in full or not

@@ -60,8 +60,8 @@ sign-off run's unless the row names another source.
 | Power, workload | recorded | 169.1 mW at TT, 146.9 mW of it in the macros (estimate) | 169.2 mW (estimate) | 169.1 mW, 146.9 mW in the macros |
 | DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 | 0 |
 | LVS (connectivity traced from the GDS) | clean | clean | clean | clean |
-| Appends a cycle, sustained workload | at least 1.8 | 3.485 (bench run `workload`) | 3.485 on the patched RTL | 3.485 |
-| Lines a cycle, sustained workload | at least 0.45 | 0.836 (bench run `workload`) | 0.836 on the patched RTL | 0.836 |
+| Appends a cycle, sustained workload | at least 1.8, or 0.9 at width 2 | 3.485 (bench run `workload`) | 3.485 on the patched RTL | 3.485 |
+| Lines a cycle, sustained workload | at least 0.45, or 0.225 at width 2 | 0.836 (bench run `workload`) | 0.836 on the patched RTL | 0.836 |
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL | the same |
 | ECO added cells | under 1,000 |  | 789 (519 from the netlist patch, 270 repair buffers), 106 removed, 15 resized or moved by the stage, 0 moved by sign-off's frozen check | 754 on its ECO database |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks; frozen ports, pins, pin order, outline and placement unchanged | SIGNOFF PASS, 28 checks |
