@@ -55,7 +55,9 @@ module pbm_config_sync
   logic snapshot_req;
   logic snapshot_ack;
   logic snapshot_ack_apb;
+  logic snapshot_ack_late;
   logic snapshot_ack_seen;
+  logic snapshot_redo;
   logic snapshot_reset;
   logic snapshot_reset_apb;
 
@@ -73,9 +75,9 @@ module pbm_config_sync
     .data_out (snapshot_ack_apb)
   );
 
-  // The snapshot acknowledge takes one more stage than the core's reset
-  // flag, so that an acknowledge sent before a core reset reaches the load
-  // no earlier than the flag that the reset raised with it.
+  // The snapshot acknowledge takes two stages more than the core's reset
+  // flag, so that the flag raised by a core reset arrives while an
+  // acknowledge sent before the reset is still seen.
   pbm_sync u_snapshot_reset_sync (
     .clk      (pclk),
     .rst      (prst),
@@ -95,7 +97,7 @@ module pbm_config_sync
       end
       if (snapshot_load) begin
         snapshot_req <= 1'b0;
-      end else if (snapshot_start) begin
+      end else if (snapshot_start || snapshot_redo) begin
         snapshot_req <= 1'b1;
       end
     end
@@ -103,18 +105,22 @@ module pbm_config_sync
 
   always_ff @(posedge pclk) begin
     if (prst) begin
+      snapshot_ack_late <= 1'b0;
       snapshot_ack_seen <= 1'b0;
     end else begin
-      snapshot_ack_seen <= snapshot_ack_apb;
+      snapshot_ack_late <= snapshot_ack_apb;
+      snapshot_ack_seen <= snapshot_ack_late;
     end
   end
 
-  // An acknowledge met by the core's reset flag was sent before a core
-  // reset. It loads nothing, and the request stays raised until the core
-  // acknowledges a capture taken after the reset.
+  // An acknowledge met by the core's reset flag may have been sent before
+  // a core reset. It loads nothing, and a load already made while it is
+  // still seen is taken again, so the snapshot completes with a capture
+  // from after the reset.
   assign commit_pending   = commit_req | commit_ack_apb;
   assign snapshot_pending = snapshot_req | snapshot_ack_seen;
   assign snapshot_load    = snapshot_req & snapshot_ack_seen & ~snapshot_reset_apb;
+  assign snapshot_redo    = ~snapshot_req & snapshot_ack_seen & snapshot_reset_apb;
 
   // ------------------------------------------------------------------
   // APB reset seen from the core

@@ -221,6 +221,7 @@ module sakai_pbm_tb;
   logic         awready_drive;
   logic         wready_drive;
   logic         bvalid_drive;
+  logic         b_due = 1'b1;
   logic         psel_drive;
   logic         penable_drive;
   logic         pwrite_drive;
@@ -244,7 +245,7 @@ module sakai_pbm_tb;
   assign #(DRIVE_DELAY) rnd_prender_ready    = prender_ready_drive   | force_core;
   assign #(DRIVE_DELAY) m_axi_awready        = awready_drive         | force_core;
   assign #(DRIVE_DELAY) m_axi_wready         = wready_drive          | force_core;
-  assign #(DRIVE_DELAY) m_axi_bvalid         = bvalid_drive          | force_core;
+  assign #(DRIVE_DELAY) m_axi_bvalid         = (bvalid_drive & b_due) | force_core;
   assign #(DRIVE_DELAY) apb_psel             = psel_drive            | force_apb;
   assign #(DRIVE_DELAY) apb_penable          = penable_drive         | force_apb;
   assign #(DRIVE_DELAY) apb_pwrite           = pwrite_drive;
@@ -544,6 +545,33 @@ module sakai_pbm_tb;
       wready_drive  <= !hold_w && chance(w_ready_percent);
       if (bvalid_drive && !m_axi_bready) bvalid_drive <= 1'b1;
       else bvalid_drive <= b_queue.size() > 0 && b_queue[0] <= cycle;
+    end
+  end
+
+  // A B response waits at least b_delay_min cycles after its line's later
+  // handshake. The lines are paired here from the ports, apart from the
+  // slave's queues, so both blocks see the same head whichever runs first.
+  int     b_delay_min = 0;
+  longint b_paired [$];
+  int     aw_unpaired = 0;
+  int     w_unpaired  = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      b_paired.delete();
+      aw_unpaired = 0;
+      w_unpaired  = 0;
+      b_due       = 1'b1;
+    end else begin
+      if (m_axi_awvalid && m_axi_awready) aw_unpaired++;
+      if (m_axi_wvalid && m_axi_wready) w_unpaired++;
+      while (aw_unpaired > 0 && w_unpaired > 0) begin
+        b_paired.push_back(cycle);
+        aw_unpaired--;
+        w_unpaired--;
+      end
+      if (m_axi_bvalid && m_axi_bready && b_paired.size() > 0) void'(b_paired.pop_front());
+      b_due = b_delay_min == 0 || (b_paired.size() > 0 && b_paired[0] + b_delay_min <= cycle);
     end
   end
 
@@ -1150,6 +1178,9 @@ module sakai_pbm_tb;
   bit          check_drained    = 0;
   int          sweep_latency_max [int];
 
+  // Renderer messages of the directed phases
+  bit          directed         = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       prender_ready_drive <= 1'b0;
@@ -1261,7 +1292,8 @@ module sakai_pbm_tb;
       if (render_queue.size() == 0) continue;
       message = render_queue.pop_front();
       renderer_busy = 1;
-      if (message.kind) render_notice();
+      if (directed) directed_message(message);
+      else if (message.kind) render_notice();
       else render_partial(message);
       renderer_busy = 0;
     end
@@ -1604,6 +1636,288 @@ module sakai_pbm_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Directed phases
+  // ------------------------------------------------------------------
+
+  // Passes of the directed phases are keyed from DIRECTED_PASS up, clear
+  // of the model's passes. The tiler words are the only reference, so the
+  // lists of each pass are checked against the entries the words make.
+  localparam int DIRECTED_PASS = 16;
+  localparam int EARLY_WALK    = 100;
+  localparam int SWEEP_WAIT    = 5000;
+
+  int          directed_tiler_pass = 0;
+  int          directed_notices    = 0;
+  int          directed_renders    = 0;
+  int          render_delay_max    = 0;
+  longint      directed_notice_cycle [int];
+  int          directed_partials [int];
+  int          directed_count    [int];
+  logic [63:0] directed_hash     [int];
+
+  function automatic void extend_watchdog(input int budget);
+    if (cycle + budget > watchdog_cycles) watchdog_cycles = cycle + budget;
+  endfunction
+
+  function automatic logic [63:0] primitive_word(input int xmin, input int xmax, input int ymin, input int ymax,
+                                                 input logic [31:0] address);
+    return {6'd0, 6'(ymax), 6'(ymin), 7'(xmax), 7'(xmin), address};
+  endfunction
+
+  function automatic logic [63:0] end_of_pass_word();
+    return {CMD_EOP, 58'd0};
+  endfunction
+
+  // Bin at an index of a bank
+  function automatic int bank_bin(input int bank, input int index);
+    return bin_of((index % 16) * 2 + bank % 2, (index / 16) * 2 + bank / 2);
+  endfunction
+
+  // A random box inside one bin
+  function automatic logic [63:0] bin_primitive(input int bin, input logic [31:0] address);
+    int x [2];
+    int y [2];
+    foreach (x[i]) x[i] = 4 * (bin % 32) + int'(random_next() % 4);
+    foreach (y[i]) y[i] = 4 * (bin / 32) + int'(random_next() % 4);
+    return primitive_word(x[0] < x[1] ? x[0] : x[1], x[0] < x[1] ? x[1] : x[0],
+                          y[0] < y[1] ? y[0] : y[1], y[0] < y[1] ? y[1] : y[0], address);
+  endfunction
+
+  // A random box of one to three bins across and one or two down, clear
+  // of the bin given
+  function automatic logic [63:0] random_primitive(input int avoid, input logic [31:0] address);
+    int bx;
+    int by;
+    int xmin;
+    int xmax;
+    int ymin;
+    int ymax;
+    do begin
+      bx   = int'(random_next() % 32);
+      by   = int'(random_next() % 16);
+      xmin = 4 * bx + int'(random_next() % 4);
+      ymin = 4 * by + int'(random_next() % 4);
+      xmax = 4 * (bx + int'(random_next() % 3)) + int'(random_next() % 4);
+      ymax = 4 * (by + int'(random_next() % 2)) + int'(random_next() % 4);
+      if (xmax > 127) xmax = 127;
+      if (ymax > 63) ymax = 63;
+      if (xmax < xmin) xmax = xmin;
+      if (ymax < ymin) ymax = ymin;
+    end while (xmin / 4 <= avoid % 32 && xmax / 4 >= avoid % 32 && ymin / 4 <= avoid / 32 && ymax / 4 >= avoid / 32);
+    return primitive_word(xmin, xmax, ymin, ymax, address);
+  endfunction
+
+  // Expected entries of a word the link has taken
+  function automatic void directed_expect(input logic [63:0] word);
+    int          key;
+    logic [15:0] mask;
+    if (word[63:58] == CMD_EOP) begin
+      directed_tiler_pass++;
+      return;
+    end
+    if (box_appends(word) == 0) return;
+    for (int by = int'(word[51:46]) / 4; by <= int'(word[57:52]) / 4; by++) begin
+      for (int bx = int'(word[38:32]) / 4; bx <= int'(word[45:39]) / 4; bx++) begin
+        mask = 16'd0;
+        for (int ly = 0; ly < 4; ly++)
+          for (int lx = 0; lx < 4; lx++)
+            if (4 * bx + lx >= int'(word[38:32]) && 4 * bx + lx <= int'(word[45:39]) &&
+                4 * by + ly >= int'(word[51:46]) && 4 * by + ly <= int'(word[57:52]))
+              mask[4 * ly + lx] = 1'b1;
+        key = pass_key(DIRECTED_PASS + directed_tiler_pass, bin_of(bx, by));
+        if (!directed_hash.exists(key)) begin
+          directed_hash[key]  = FNV_OFFSET;
+          directed_count[key] = 0;
+        end
+        directed_hash[key] = fnv_fold(directed_hash[key], {ENTRY_PRIM, 14'd0, mask, word[31:0]});
+        directed_count[key]++;
+      end
+    end
+  endfunction
+
+  // Words offered back to back, each held until it is taken or until
+  // limit cycles have passed
+  task automatic directed_send(input logic [63:0] words [$], input int limit, output int taken);
+    int waited;
+    taken = 0;
+    foreach (words[i]) begin
+      tiler_data_drive  = words[i];
+      tiler_valid_drive = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (!(tiler_ready === 1'b1 && tiler_valid) && waited < limit);
+      if (!(tiler_ready === 1'b1 && tiler_valid)) break;
+      tiler_accepted++;
+      tiler_accept_cycle = cycle;
+      directed_expect(words[i]);
+      taken++;
+    end
+    tiler_valid_drive = 1'b0;
+  endtask
+
+  // Tile-completes of one list after a delay, in a random order and zero
+  // to two cycles apart
+  function automatic void directed_completes(input logic [13:0] handle, input logic [15:0] mask,
+                                             input int list_id, input int delay);
+    int     tiles [$];
+    int     other;
+    int     swap;
+    longint due;
+    for (int t = 0; t < 16; t++) if (mask[t]) tiles.push_back(t);
+    for (int i = tiles.size() - 1; i > 0; i--) begin
+      other        = int'(random_next() % (i + 1));
+      swap         = tiles[i];
+      tiles[i]     = tiles[other];
+      tiles[other] = swap;
+    end
+    due = cycle + delay;
+    foreach (tiles[i]) begin
+      tile_job_t job;
+      due += random_next() % 3;
+      job.release_cycle = due;
+      job.handle  = handle;
+      job.tile    = 4'(tiles[i]);
+      job.list_id = list_id;
+      job.last    = (i == tiles.size() - 1);
+      tile_jobs.push_back(job);
+    end
+  endfunction
+
+  // A partial render belongs to the pass after the last notice
+  function automatic void directed_partial(input render_msg_t message);
+    int          pass_index;
+    int          key;
+    int          partials;
+    int          list_id;
+    int          count;
+    logic [15:0] mask;
+    string       where;
+    pass_index = DIRECTED_PASS + directed_notices;
+    key        = pass_key(pass_index, message.bin);
+    partials   = directed_partials.exists(key) ? directed_partials[key] : 0;
+    where      = $sformatf("directed pass %0d partial render %0d of bin %0d", directed_notices, partials + 1,
+                           message.bin);
+    if (message.save != 1'b1) fail($sformatf("%s: save is 0", where));
+    if (message.restore != (partials > 0))
+      fail($sformatf("%s: restore %0d after %0d partial renders", where, message.restore, partials));
+    list_id = next_list_id++;
+    if (walk_list(pass_index, message.bin, message.addr, list_id, where, count, mask)) begin
+      if (mask != message.mask) fail($sformatf("%s: mask %h, list holds %h", where, message.mask, mask));
+      if (count == 0) fail($sformatf("%s: list holds no primitive", where));
+    end
+    directed_partials[key] = partials + 1;
+    directed_renders++;
+    directed_completes(message.handle, message.mask, list_id, int'(random_next() % (render_delay_max + 1)));
+  endfunction
+
+  function automatic void directed_message(input render_msg_t message);
+    if (message.kind) begin
+      directed_notice_cycle[directed_notices] = cycle;
+      directed_notices++;
+    end else begin
+      directed_partial(message);
+    end
+  endfunction
+
+  task automatic wait_directed_notices(input int count, input int limit, output bit arrived);
+    int waited;
+    waited = 0;
+    while (directed_notices < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    arrived = directed_notices >= count;
+  endtask
+
+  // Final list of a bin in a directed pass. The primitives of its partial
+  // renders and of this list together must be the pass's words in order.
+  function automatic void directed_check(input int pass_index, input logic [8:0] bin, input head_rsp_t response,
+                                         input string where);
+    int          key;
+    int          partials;
+    int          list_id;
+    int          count;
+    int          got_count;
+    int          want_count;
+    logic [63:0] got_hash;
+    logic [63:0] want_hash;
+    logic [15:0] mask;
+    key      = pass_key(DIRECTED_PASS + pass_index, bin);
+    partials = directed_partials.exists(key) ? directed_partials[key] : 0;
+    where    = $sformatf("%s, pass %0d head of bin %0d", where, pass_index, bin);
+    if (response.status != HEAD_LIST && response.status != HEAD_NO_CHUNK) begin
+      fail($sformatf("%s: status %0d, a closed list expected", where, response.status));
+      return;
+    end
+    if (response.restore != (partials > 0))
+      fail($sformatf("%s: restore %0d after %0d partial renders", where, response.restore, partials));
+    if (response.status == HEAD_LIST) begin
+      list_id = next_list_id++;
+      if (walk_list(DIRECTED_PASS + pass_index, bin, response.addr, list_id, where, count, mask)) begin
+        if (mask != response.mask) fail($sformatf("%s: mask %h, list holds %h", where, response.mask, mask));
+        if (count == 0) fail($sformatf("%s: list with chunks holds no primitive", where));
+      end
+      directed_completes(response.handle, response.mask, list_id, 0);
+    end else if (response.mask != 0) begin
+      fail($sformatf("%s: list with no chunks has mask %h", where, response.mask));
+    end
+    got_count  = run_count.exists(key) ? run_count[key] : 0;
+    got_hash   = run_hash.exists(key) ? run_hash[key] : FNV_OFFSET;
+    want_count = directed_count.exists(key) ? directed_count[key] : 0;
+    want_hash  = directed_hash.exists(key) ? directed_hash[key] : FNV_OFFSET;
+    if (got_count != want_count || got_hash != want_hash)
+      fail($sformatf("%s: %0d primitives with digest %h over %0d partial renders and this list, the tiler sent %0d with digest %h",
+                     where, got_count, got_hash, partials, want_count, want_hash));
+  endfunction
+
+  // Bins fetched four at a time. A list fetched ahead of its notice may
+  // still have its close line in the write queue, so it is walked later.
+  task automatic directed_fetch(input int pass_index, input logic [8:0] bin_list [$], input bit early,
+                                input string where);
+    head_rsp_t  responses [$];
+    head_rsp_t  batch_responses [$];
+    logic [8:0] batch [$];
+    bit         aborted;
+    int         next;
+    next = 0;
+    while (next < bin_list.size()) begin
+      batch.delete();
+      while (batch.size() < 4 && next < bin_list.size()) batch.push_back(bin_list[next++]);
+      head_fetch_burst(batch, batch_responses, aborted);
+      if (aborted) begin
+        fail($sformatf("%s: head fetch aborted", where));
+        return;
+      end
+      foreach (batch_responses[i]) responses.push_back(batch_responses[i]);
+    end
+    if (early) wait_cycles(EARLY_WALK);
+    foreach (bin_list[i]) directed_check(pass_index, bin_list[i], responses[i], where);
+  endtask
+
+  // Every bin of one bank ahead of its notice, each fetched again until
+  // the bank's sweep has closed it
+  task automatic directed_fetch_bank(input int pass_index, input int bank, input string where);
+    head_rsp_t responses [$];
+    head_rsp_t response;
+    bit        aborted;
+    int        waited;
+    for (int index = 0; index < 128; index++) begin
+      waited = 0;
+      forever begin
+        head_fetch(9'(bank_bin(bank, index)), response, aborted);
+        if (aborted || response.status != HEAD_NONE || waited >= SWEEP_WAIT) break;
+        wait_cycles(16);
+        waited += 16;
+      end
+      responses.push_back(response);
+    end
+    wait_cycles(EARLY_WALK);
+    foreach (responses[index]) directed_check(pass_index, 9'(bank_bin(bank, index)), responses[index], where);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: sustained workload
   // ------------------------------------------------------------------
 
@@ -1744,6 +2058,185 @@ module sakai_pbm_tb;
     quiet();
     check_errors(0, "after the passes that follow the core reset");
     check_pool_returned("after the core reset run");
+
+    snapshot_cut_by_reset();
+  endtask
+
+  localparam real CUT_RESET_AT     = 18.2;
+  localparam real CUT_RESET_LENGTH = 8.7;
+  localparam real CUT_SWEEP_STEP   = 1.3;
+  localparam int  CUT_SWEEP_TRIALS = 47;
+
+  longint clk_grid_ps   = 0;
+  longint clk_period_ps = 0;
+
+  function automatic longint picoseconds(input realtime value);
+    return longint'(value * 1000.0 + 0.5);
+  endfunction
+
+  // A reset edge that would fall on a rising clk edge moves 50 ps later
+  function automatic real off_clock_edge(input realtime now, input real delay);
+    if ((picoseconds(now) + picoseconds(delay) - clk_grid_ps) % clk_period_ps == 0) return delay + 0.05;
+    return delay;
+  endfunction
+
+  // One trial from a fresh commit. A command error is set in the core, a
+  // snapshot is written at apb_pclk edge W, and rst_n is low from W +
+  // offset for CUT_RESET_LENGTH. The pending bit is then polled back to
+  // back. A trial is judged when a poll at or after the reset's end still
+  // shows the snapshot pending, and its completed snapshot must then be a
+  // capture taken after the reset, with STATUS[1] set, STATUS[2] clear and
+  // no error. With reads_first, ERRORS is read twice ahead of the polls,
+  // and the trial is always judged. Its reset ends before the third
+  // apb_pclk edge after W, and a capture crosses two synchronizers each
+  // way, so the snapshot cannot have completed by then.
+  task automatic snapshot_cut_trial(input real offset, input bit reads_first, output bit judged,
+                                    output string failure);
+    logic [63:0] words [$];
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] errors;
+    snapshot_t   now;
+    realtime     write_edge;
+    realtime     reset_end;
+    int          taken;
+    int          polls;
+    int          waited;
+
+    judged  = 0;
+    failure = "";
+
+    // Fresh commit, errors clear
+    apb_write(REG_COMMIT, 32'h1);
+    polls = 0;
+    do begin
+      apb_read(REG_COMMIT, value);
+      polls++;
+    end while (value[0] && polls < 100);
+    waited = 0;
+    while (tiler_ready !== 1'b1 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    snapshot(now);
+    if (value[0] || now.status[2:0] != 3'b101 || now.errors != 0) begin
+      failure = $sformatf("before the trial, commit pending %0d, STATUS %h, ERRORS %h", value[0], now.status, now.errors);
+      return;
+    end
+
+    // Command error
+    words.push_back({6'd2, 58'd0});
+    directed_send(words, 1000, taken);
+    if (taken != 1) begin
+      failure = "word with an unknown command not taken";
+      return;
+    end
+
+    // Snapshot cut by the reset
+    apb_write(REG_SNAPSHOT, 32'h1);
+    write_edge = $realtime;
+    reset_end  = 0.0;
+    fork
+      begin
+        real delay;
+        delay = off_clock_edge($realtime, offset);
+        #(delay);
+        rst_n = 1'b0;
+        drop_core_state();
+        delay = off_clock_edge($realtime, CUT_RESET_LENGTH);
+        #(delay);
+        rst_n     = 1'b1;
+        reset_end = $realtime;
+      end
+      begin
+        if (reads_first) begin
+          for (int i = 0; i < 2; i++) begin
+            apb_read(REG_ERRORS, value);
+            if (reset_end > 0.0 && value != 0 && failure == "")
+              failure = $sformatf("ERRORS read at W + %0.1f ns, after the reset, returns %h", $realtime - write_edge, value);
+          end
+          judged = 1;
+        end
+        polls = 0;
+        do begin
+          apb_read(REG_COMMIT, value);
+          polls++;
+          if (value[1] && reset_end > 0.0) judged = 1;
+        end while ((value[1] || reset_end == 0.0) && polls < 200);
+      end
+    join
+    if (value[1]) begin
+      failure = $sformatf("snapshot still pending after %0d reads", polls);
+      judged  = 1;
+      return;
+    end
+    apb_read(REG_STATUS, status);
+    apb_read(REG_ERRORS, errors);
+    if (judged && failure == "" && (status[1] != 1'b1 || status[2] != 1'b0 || errors != 0))
+      failure = $sformatf("completed snapshot shows STATUS %h and ERRORS %h, a capture from before the reset", status, errors);
+  endtask
+
+  // snapshot_cut_by_reset: a snapshot written just before a short core
+  // reset. A reset inside the acknowledge is tried first, with ERRORS read
+  // back to back, then the reset is swept across the snapshot's handshake.
+  task automatic snapshot_cut_by_reset();
+    string     failure;
+    string     first_failure;
+    bit        judged;
+    int        judged_count;
+    int        failed_count;
+    real       first_offset;
+    real       offset;
+    realtime   first_edge;
+    longint    start;
+    snapshot_t now;
+
+    start = cycle;
+    extend_watchdog(80000);
+    @(posedge clk);
+    first_edge = $realtime;
+    @(posedge clk);
+    clk_grid_ps   = picoseconds($realtime);
+    clk_period_ps = picoseconds($realtime - first_edge);
+
+    // Reset inside the acknowledge
+    snapshot_cut_trial(CUT_RESET_AT, 1, judged, failure);
+    if (failure != "")
+      fail($sformatf("snapshot_cut_by_reset: reset from W + %0.1f ns for %0.1f ns: %s", CUT_RESET_AT, CUT_RESET_LENGTH,
+                     failure));
+
+    // Sweep
+    judged_count = 0;
+    failed_count = 0;
+    first_failure = "";
+    for (int trial = 0; trial < CUT_SWEEP_TRIALS; trial++) begin
+      offset = trial * CUT_SWEEP_STEP;
+      snapshot_cut_trial(offset, 0, judged, failure);
+      if (verbose)
+        $display("snapshot_cut_by_reset: reset at W + %0.1f ns, %0s%0s", offset, judged ? "judged" : "not judged",
+                 failure == "" ? "" : {", ", failure});
+      if (judged) judged_count++;
+      if (failure != "") begin
+        failed_count++;
+        if (first_failure == "") begin
+          first_failure = failure;
+          first_offset  = offset;
+        end
+      end
+    end
+    if (failed_count > 0)
+      fail($sformatf("snapshot_cut_by_reset: %0d of %0d trials failed, %0d of them judged, first with the reset at W + %0.1f ns: %s",
+                     failed_count, CUT_SWEEP_TRIALS, judged_count, first_offset, first_failure));
+    if (judged_count == 0) fail("snapshot_cut_by_reset: no trial had its reset end while the snapshot was pending");
+
+    // Enabled again
+    commit(CTRL_ENABLE);
+    snapshot(now);
+    if (now.status[2:0] != 3'b101 || now.errors != 0)
+      fail($sformatf("after snapshot_cut_by_reset: STATUS %h, ERRORS %h", now.status, now.errors));
+    check_pool_returned("after snapshot_cut_by_reset");
+    $display("snapshot_cut_by_reset: %0d trials with the reset from W + 0 to W + %0.1f ns, %0d with the reset ending while the snapshot was pending, %0d cycles",
+             CUT_SWEEP_TRIALS, (CUT_SWEEP_TRIALS - 1) * CUT_SWEEP_STEP, judged_count, cycle - start);
   endtask
 
   // ------------------------------------------------------------------
@@ -1952,6 +2445,81 @@ module sakai_pbm_tb;
     if (prenders_total == 0) fail("no partial render under the even full-screen load");
     check_errors(0, "after the descriptor load");
     check_pool_returned("after the descriptor load");
+
+    descriptors_out_table_empty();
+  endtask
+
+  localparam int FULL_SCREEN_WORDS = 339;
+  localparam int FULL_SCREEN_STALL = 8000;
+
+  // descriptors_out_table_empty: from a core reset and reset values, full-
+  // screen primitives back to back run the descriptors out once every bin
+  // has moved into its second chunk. Each flushed bin leaves the
+  // largest-bin table, so the table empties while the lists that hold the
+  // descriptors stay open outside it. Binning may wait only on partial
+  // renders in flight, so every primitive must be taken.
+  task automatic descriptors_out_table_empty();
+    logic [63:0] words [$];
+    logic [8:0]  bin_list [$];
+    snapshot_t   now;
+    int          taken;
+    int          saved_pass;
+    bit          arrived;
+    longint      start;
+
+    // The renderer's delays decide whether the table is empty when the
+    // last descriptor goes. With this seed it is.
+    start = cycle;
+    extend_watchdog(120000);
+    rng_state        = 32'hF1BB_CD88;
+    b_delay_min      = 5;
+    b_delay_max      = 25;
+    render_delay_max = 400;
+    directed         = 1;
+
+    // Fresh core
+    saved_pass = render_pass;
+    assert_core_reset_between_edges(1'b0);
+    wait_cycles(10);
+    release_core_reset();
+    render_pass      = saved_pass;
+    pool_base_active = 32'd0;
+    commit(CTRL_ENABLE, WATERMARK_RESET, RESERVE_RESET, 32'd0);
+
+    // Full-screen load
+    for (int i = 0; i < FULL_SCREEN_WORDS; i++) words.push_back(primitive_word(0, 127, 0, 63, 32'h0100_0000 + 32'(64 * i)));
+    directed_send(words, FULL_SCREEN_STALL, taken);
+    if (taken != FULL_SCREEN_WORDS) begin
+      snapshot(now);
+      fail($sformatf("descriptors_out_table_empty: %0d of %0d full-screen primitives taken, then the tiler link held %0d cycles after %0d partial renders, STATUS %h, %0d free descriptors",
+                     taken, FULL_SCREEN_WORDS, FULL_SCREEN_STALL, directed_renders, now.status, now.free_descs));
+      directed    = 0;
+      b_delay_min = 0;
+      return;
+    end
+    if (directed_renders == 0) fail("descriptors_out_table_empty: no partial render under the full-screen load");
+
+    // End of pass
+    words.delete();
+    words.push_back(end_of_pass_word());
+    directed_send(words, FULL_SCREEN_STALL, taken);
+    wait_directed_notices(directed_tiler_pass, 20000, arrived);
+    if (taken != 1 || !arrived) begin
+      fail($sformatf("descriptors_out_table_empty: end-of-pass command %0s, notice %0s",
+                     taken == 1 ? "taken" : "not taken", arrived ? "sent" : "not sent"));
+      directed    = 0;
+      b_delay_min = 0;
+      return;
+    end
+    for (int bin = 0; bin < BINS; bin++) bin_list.push_back(9'(bin));
+    directed_fetch(directed_tiler_pass - 1, bin_list, 0, "descriptors_out_table_empty");
+    quiet();
+    directed    = 0;
+    b_delay_min = 0;
+    check_errors(0, "after descriptors_out_table_empty");
+    check_pool_returned("after descriptors_out_table_empty");
+    $display("descriptors_out_table_empty: %0d full-screen primitives taken with %0d partial renders, lists fetched and freed, %0d cycles",
+             FULL_SCREEN_WORDS, directed_renders, cycle - start);
   endtask
 
   // ------------------------------------------------------------------
@@ -2038,6 +2606,147 @@ module sakai_pbm_tb;
     quiet();
     check_errors(0, "after the end-of-pass run");
     check_pool_returned("after the end-of-pass run");
+
+    third_sweep_ahead();
+  endtask
+
+  localparam int HELD_BANK     = 0;
+  localparam int AHEAD_BANK    = 3;
+  localparam int AHEAD_BIN     = 3 * 32 + 5;
+  localparam int AHEAD_WORDS   = 300;
+  localparam int RANDOM_WORDS  = 120;
+  localparam int NOTICE_WAIT   = 10000;
+
+  // third_sweep_ahead: the first bin of one bank is left unfetched after
+  // the notice of pass 0, so that bank's sweep of pass 1 waits there and
+  // holds the notices back. Another bank finishes its sweeps of passes 1
+  // and 2 meanwhile, and every list of those is fetched as soon as it
+  // closes. Pass 3 is one long list in that bank, flushed once under a
+  // zero watermark. Once the held bin is fetched, all four notices must
+  // come in order.
+  task automatic third_sweep_ahead();
+    logic [63:0] words [$];
+    logic [8:0]  bin_list [$];
+    bit          fetched [int];
+    int          held_bin;
+    int          base;
+    int          taken;
+    int          renders;
+    bit          arrived;
+    bit          tiler_finished;
+    longint      start;
+    longint      held_fetch;
+
+    start = cycle;
+    extend_watchdog(80000);
+    rng_state        = 32'h6B43_A1D9;
+    aw_ready_percent = 100;
+    w_ready_percent  = 100;
+    b_delay_max      = 4;
+    render_delay_max = 200;
+    directed         = 1;
+    held_bin         = bank_bin(HELD_BANK, 0);
+    base             = directed_tiler_pass;
+    renders          = directed_renders;
+
+    // Pass 0, the held bin left unfetched
+    for (int i = 0; i < RANDOM_WORDS; i++) words.push_back(random_primitive(held_bin, 32'h0200_0000 + 32'(64 * i)));
+    words.push_back(bin_primitive(held_bin, 32'h02FF_0000));
+    words.push_back(end_of_pass_word());
+    directed_send(words, 5000, taken);
+    wait_directed_notices(base + 1, NOTICE_WAIT, arrived);
+    if (taken != words.size() || !arrived) begin
+      fail($sformatf("third_sweep_ahead: %0d of %0d words of pass 0 taken, notice %0s", taken, words.size(),
+                     arrived ? "sent" : "not sent"));
+      directed = 0;
+      return;
+    end
+    for (int bin = 0; bin < BINS; bin++) if (bin != held_bin) bin_list.push_back(9'(bin));
+    directed_fetch(base, bin_list, 0, "third_sweep_ahead");
+
+    // Pass 1, one bank fetched ahead of its notice
+    words.delete();
+    for (int i = 0; i < RANDOM_WORDS; i++) words.push_back(random_primitive(held_bin, 32'h0300_0000 + 32'(64 * i)));
+    words.push_back(end_of_pass_word());
+    directed_send(words, 5000, taken);
+    if (taken != words.size()) fail($sformatf("third_sweep_ahead: %0d of %0d words of pass 1 taken", taken, words.size()));
+    directed_fetch_bank(base + 1, AHEAD_BANK, "third_sweep_ahead, ahead of the notice");
+    for (int index = 0; index < 128; index++) fetched[pass_key(1, bank_bin(AHEAD_BANK, index))] = 1;
+
+    // Pass 2, an end of pass alone
+    words.delete();
+    words.push_back(end_of_pass_word());
+    directed_send(words, 5000, taken);
+    if (taken != 1) fail("third_sweep_ahead: end-of-pass command of pass 2 not taken");
+    directed_fetch_bank(base + 2, AHEAD_BANK, "third_sweep_ahead, ahead of the notice");
+    for (int index = 0; index < 128; index++) fetched[pass_key(2, bank_bin(AHEAD_BANK, index))] = 1;
+    if (directed_notices != base + 1)
+      fail($sformatf("third_sweep_ahead: %0d notices with the held bin of pass 0 unfetched, 1 expected",
+                     directed_notices - base));
+
+    // Binning may wait for the notices here, so the tiler and the renderer
+    // go on side by side.
+    tiler_finished = 0;
+    fork
+      begin
+        int sent;
+        words.delete();
+        for (int i = 0; i < AHEAD_WORDS; i++) words.push_back(bin_primitive(AHEAD_BIN, 32'h0400_0000 + 32'(64 * i)));
+        directed_send(words, 4 * NOTICE_WAIT, sent);
+        if (sent != AHEAD_WORDS) fail($sformatf("third_sweep_ahead: %0d of %0d words of pass 3 taken", sent, AHEAD_WORDS));
+        commit(CTRL_ENABLE, 0);
+        wait_cycles(3000);
+        commit(CTRL_ENABLE);
+        words.delete();
+        words.push_back(end_of_pass_word());
+        directed_send(words, 4 * NOTICE_WAIT, sent);
+        if (sent != 1) fail("third_sweep_ahead: end-of-pass command of pass 3 not taken");
+        tiler_finished = 1;
+      end
+      begin
+        int waited;
+        waited = 0;
+        while (!tiler_finished && waited < 8000) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(1000);
+
+        // Held bin fetched, then each pass as its notice comes
+        bin_list.delete();
+        bin_list.push_back(9'(held_bin));
+        held_fetch = cycle;
+        directed_fetch(base, bin_list, 0, "third_sweep_ahead");
+        for (int pass_index = 1; pass_index <= 3; pass_index++) begin
+          wait_directed_notices(base + pass_index + 1, NOTICE_WAIT, arrived);
+          if (!arrived) begin
+            fail($sformatf("third_sweep_ahead: %0d of 4 notices, the notice of pass %0d did not follow within %0d cycles of the held bin's fetch or the notice before",
+                           directed_notices - base, pass_index, NOTICE_WAIT));
+            break;
+          end
+          bin_list.delete();
+          for (int bin = 0; bin < BINS; bin++) if (!fetched.exists(pass_key(pass_index, bin))) bin_list.push_back(9'(bin));
+          directed_fetch(base + pass_index, bin_list, 0, "third_sweep_ahead");
+        end
+      end
+    join
+    if (directed_notices != base + 4) begin
+      directed = 0;
+      return;
+    end
+
+    if (!directed_partials.exists(pass_key(DIRECTED_PASS + base + 3, AHEAD_BIN)) ||
+        directed_partials[pass_key(DIRECTED_PASS + base + 3, AHEAD_BIN)] != 1)
+      fail($sformatf("third_sweep_ahead: bin %0d not flushed once in pass 3", AHEAD_BIN));
+    if (directed_renders - renders != 1)
+      fail($sformatf("third_sweep_ahead: %0d partial renders, the one flush of pass 3 expected", directed_renders - renders));
+    quiet();
+    directed = 0;
+    check_errors(0, "after third_sweep_ahead");
+    check_pool_returned("after third_sweep_ahead");
+    $display("third_sweep_ahead: held bin fetched at cycle %0d, notices of passes 1 to 3 at cycles %0d, %0d and %0d, %0d cycles",
+             held_fetch, directed_notice_cycle[base + 1], directed_notice_cycle[base + 2], directed_notice_cycle[base + 3],
+             cycle - start);
   endtask
 
   localparam int PARKED_PASS  = 4;
@@ -2444,6 +3153,86 @@ module sakai_pbm_tb;
     quiet();
     check_errors(0, "after completing the lists of the second pass");
     check_pool_returned("after the error run");
+
+    end_of_pass_in_link();
+  endtask
+
+  localparam int LINK_HELD_BIN = 4 * 32 + 10;
+
+  // end_of_pass_in_link: primitives for a bin still CLOSED from the pass
+  // before wait at the head of its bank's queue and back up into the
+  // tiler link. An end-of-pass command taken behind them waits in the
+  // link, and STATUS[4] must show it from its handshake on.
+  task automatic end_of_pass_in_link();
+    logic [63:0] words [$];
+    logic [8:0]  bin_list [$];
+    snapshot_t   now;
+    int          taken;
+    int          pass_index;
+    bit          arrived;
+    longint      start;
+    string       where;
+
+    start = cycle;
+    extend_watchdog(60000);
+    rng_state        = 32'h3C9E_58B2;
+    aw_ready_percent = 100;
+    w_ready_percent  = 100;
+    directed         = 1;
+    for (int bin = 0; bin < BINS; bin++) if (bin != LINK_HELD_BIN) bin_list.push_back(9'(bin));
+
+    // One primitive in the held bin
+    words.push_back(bin_primitive(LINK_HELD_BIN, 32'h0500_0000));
+    words.push_back(end_of_pass_word());
+    directed_send(words, 5000, taken);
+    wait_directed_notices(directed_tiler_pass, NOTICE_WAIT, arrived);
+    if (taken != 2 || !arrived) begin
+      fail("end_of_pass_in_link: first pass not ended");
+      directed = 0;
+      return;
+    end
+    directed_fetch(directed_tiler_pass - 1, bin_list, 0, "end_of_pass_in_link");
+
+    for (int count = 4; count <= 7; count++) begin
+      where      = $sformatf("end_of_pass_in_link, %0d primitives waiting", count);
+      pass_index = directed_tiler_pass;
+
+      // Primitives held behind the closed bin
+      words.delete();
+      for (int i = 0; i < count; i++) words.push_back(bin_primitive(LINK_HELD_BIN, 32'h0500_0000 + 32'(64 * (8 * count + i))));
+      directed_send(words, 2000, taken);
+      if (taken != count) fail($sformatf("%s: %0d of them taken by the link", where, taken));
+      words.delete();
+      words.push_back(end_of_pass_word());
+      directed_send(words, 2000, taken);
+      if (taken != 1) fail($sformatf("%s: end-of-pass command not taken by the link", where));
+
+      // Snapshot with the command in the link
+      wait_cycles(500);
+      snapshot(now);
+      if (now.status != 32'h15)
+        fail($sformatf("%s: STATUS %h 500 cycles after the end-of-pass handshake, 15 expected", where, now.status));
+
+      // Held bin fetched, then the pass ends
+      bin_list.delete();
+      bin_list.push_back(9'(LINK_HELD_BIN));
+      directed_fetch(pass_index - 1, bin_list, 0, where);
+      wait_directed_notices(pass_index + 1, NOTICE_WAIT, arrived);
+      if (!arrived) begin
+        fail($sformatf("%s: no notice once the held bin was fetched", where));
+        directed = 0;
+        return;
+      end
+      bin_list.delete();
+      for (int bin = 0; bin < BINS; bin++) if (bin != LINK_HELD_BIN || count == 7) bin_list.push_back(9'(bin));
+      directed_fetch(pass_index, bin_list, 0, where);
+    end
+    quiet();
+    directed = 0;
+    check_errors(0, "after end_of_pass_in_link");
+    check_pool_returned("after end_of_pass_in_link");
+    $display("end_of_pass_in_link: STATUS checked with 4 to 7 primitives ahead of the end-of-pass command, %0d cycles",
+             cycle - start);
   endtask
 
   // ------------------------------------------------------------------
