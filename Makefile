@@ -20,7 +20,7 @@ all: test
 SIGNOFF_CONFIG := signoff/sakai_pbm.toml
 SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
-test: test-signoff ci-flow
+test: test-signoff bench-directed ci-flow
 
 test-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/test
@@ -28,6 +28,7 @@ test-signoff:
 include model/model.mk
 include model/murphi/murphi.mk
 include tb/bench.mk
+include tb/directed.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/eco.mk

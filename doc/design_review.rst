@@ -16,7 +16,8 @@ with a failing case were reported. Each was fixed in the plan, and the
 Sakai-PBM block specification carries the fixes.
 
 The findings are listed below with the test or run that covers each. Tests
-are runs of the top-level testbench, named by their ``+test`` plusarg, and
+are runs of the top-level testbench or of the directed testbench
+(``tb/sakai_pbm_directed_tb.sv``), named by their ``+test`` plusarg, and
 the bench figures quoted are from the RTL of commit 95d3b54. Flow runs are
 named by number and described in their run records, which are cited by
 title and section.
@@ -24,14 +25,18 @@ title and section.
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | No. | Case                                     | Severity | Fix                                      | Covering test or run         |
 +=====+==========================================+==========+==========================================+==============================+
-| R1  | Under an even full-screen load with      | High     | A descriptor reserve is a second         | ``descriptor_load``          |
-|     | chunks doubling from 2 KB, two chunks a  |          | overflow watermark. Bins are ranked by   |                              |
-|     | bin use all 1,024 descriptors with 3 MB  |          | the memory they hold, which grows with   |                              |
-|     | of the pool in use. The next chunk       |          | the descriptors they hold. The growth    |                              |
-|     | switch stalls its bank and holds the     |          | steps (2, 8, 32 and 64 KB) are derived   |                              |
+| R1  | Under an even full-screen load with      | High     | A descriptor reserve is a second         | ``descriptors_out_table_empt |
+|     | chunks doubling from 2 KB, two chunks a  |          | overflow watermark. Bins are ranked by   | y`` and ``descriptors_out_pa |
+|     | bin use all 1,024 descriptors with 3 MB  |          | the memory they hold, which grows with   | rked_on_empty`` (directed    |
+|     | of the pool in use. The next chunk       |          | the descriptors they hold. The growth    | testbench),                  |
+|     | switch stalls its bank and holds the     |          | steps (2, 8, 32 and 64 KB) are derived   | ``descriptor_load``          |
 |     | tiler link, so end of pass never         |          | from the 32 KB average chunk that the    |                              |
-|     | arrives, no partial render is asked for, |          | pool needs.                              |                              |
-|     | and nothing is freed.                    |          |                                          |                              |
+|     | arrives, no partial render is asked for, |          | pool needs. When a parked append waits   |                              |
+|     | and nothing is freed.                    |          | with no eligible table bin and no        |                              |
+|     |                                          |          | partial render in flight, the bins are   |                              |
+|     |                                          |          | flushed in turn, so the OPEN lists       |                              |
+|     |                                          |          | outside the table free their descriptors |                              |
+|     |                                          |          | (section 6.8).                           |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | R2  | The tiler outruns the renderer until the | High     | An append that cannot get a chunk is     | ``slow_renderer``, and       |
 |     | pool is empty, and every bank stalls at  |          | parked, and flushes and head fetches     | ``watermark`` (phase         |
@@ -46,14 +51,15 @@ title and section.
 |     |                                          |          |                                          | at initialization (section   |
 |     |                                          |          |                                          | 3).                          |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
-| R3  | The 512 flush lines of an end of pass    | High     | The notice waits until every bank's      | ``end_of_pass``              |
-|     | drain in about 512 cycles, but their     |          | sweep has ended, with every close        |                              |
-|     | closes need over 1,024 tracker cycles. A |          | written, and until the last write        |                              |
+| R3  | The 512 flush lines of an end of pass    | High     | The notice waits until every bank's      | ``end_of_pass``,             |
+|     | drain in about 512 cycles, but their     |          | sweep has ended, with every close        | ``third_sweep_ahead``        |
+|     | closes need over 1,024 tracker cycles. A |          | written, and until the last write        | (directed testbench)         |
 |     | notice that follows the last write       |          | response of the pass has arrived. It     |                              |
 |     | response lets the renderer fetch a bin   |          | goes ahead of the next pass's            |                              |
-|     | that is still open, which returns no     |          | partial-render requests.                 |                              |
-|     | list, and the bin's primitives are never |          |                                          |                              |
-|     | drawn.                                   |          |                                          |                              |
+|     | that is still open, which returns no     |          | partial-render requests. A bank sweeps   |                              |
+|     | list, and the bin's primitives are never |          | at most two passes ahead of the notices, |                              |
+|     | drawn.                                   |          | the depth that the controller counts     |                              |
+|     |                                          |          | (section 6.4).                           |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | R4  | A bin partially rendered and then left   | High     | The restore flag travels in the          | ``restore``                  |
 |     | alone stays empty, so its head fetch     |          | partial-render request and the head      |                              |
@@ -254,3 +260,20 @@ fails a run, and each is kept open here.
 - The refused flush of a parked bin is not visible at the ports, and no
   run forces the order of the protocol models' reject case (a render
   that frees between the pick and the refusal).
+- The run ``descriptors_out_table_empty`` reaches an empty largest-bin
+  table at descriptor exhaustion only for the renderer delays of its
+  fixed seed. Of 48 seeds tried on the RTL of release 1.1, one stalled
+  there, so a change of timing elsewhere can leave the run passing
+  without reaching the scan of section 6.8.
+- By reading the RTL, the scan of section 6.8 finds memory only in OPEN
+  lists. If a bank parks while every other descriptor is in lists that
+  other banks' sweeps have already closed, binning waits for the renderer
+  to fetch those lists, which it may do only after a notice that waits
+  for the parked bank. No run builds this state.
+- A snapshot that completes within three ``apb_pclk`` cycles and one
+  ``clk`` cycle of a core reset's assertion may hold the capture from
+  before the reset (Sakai-PBM interface specification, section 6). The
+  window is set by the synchronizers. The run ``snapshot_cut_by_reset``
+  sweeps a reset of 8.7 ns across the handshake, and each of its 47
+  trials, all with the reset ending while the snapshot was pending,
+  completed with a capture from after the reset.

@@ -553,7 +553,9 @@ specification, sections 2 and 6.
 +--------------------------------+----------------------------------------------------------------+
 | End-of-pass commands in a row  | Each bank sweeps for them in order, and the notices are sent   |
 |                                | in the same order. A sweep for the later pass waits at every   |
-|                                | bin whose list of the earlier pass is still CLOSED.            |
+|                                | bin whose list of the earlier pass is still CLOSED. A bank     |
+|                                | sweeps at most two passes ahead of the notices, and its next   |
+|                                | sweep waits for the next notice to be sent.                    |
 +--------------------------------+----------------------------------------------------------------+
 | Commit against an APB reset    | The commit is applied in full, with the values taken at its    |
 |                                | COMMIT write, or not at all. The running configuration never   |
@@ -567,10 +569,13 @@ specification, sections 2 and 6.
 |                                | applied and clears STATUS[1]. Between the two, the commit may  |
 |                                | be applied or not, and STATUS[1] shows which.                  |
 +--------------------------------+----------------------------------------------------------------+
-| Snapshot against either reset  | A snapshot whose request is still raised when the core reset   |
-|                                | ends completes after it. An APB reset abandons a snapshot in   |
-|                                | flight, and the snapshot registers read 0 until the next one   |
-|                                | completes.                                                     |
+| Snapshot against either reset  | A snapshot still pending (COMMIT[1]) three ``apb_pclk`` cycles |
+|                                | and one ``clk`` cycle after the core reset is asserted         |
+|                                | completes after the reset has ended, with a capture taken      |
+|                                | after it (STATUS[1] set). One that completes within those      |
+|                                | three cycles may hold the capture from before the reset. An    |
+|                                | APB reset abandons a snapshot in flight, and the snapshot      |
+|                                | registers read 0 until the next one completes.                 |
 +--------------------------------+----------------------------------------------------------------+
 
 7 Resets

@@ -256,6 +256,13 @@ uses yet. ``DESC_RESERVE`` is 64, twice the 32 that the banks can hold.
 Under the even full-screen load, the descriptor reserve raises the request
 at 960 descriptors in use, with about 4.5 MB of the pool in use.
 
+The reserve does not by itself keep binning going. The pair pools can hold
+up to 32 descriptors in classes and banks that a parked append cannot use,
+so an append can park with no descriptor free while every other descriptor
+belongs to an OPEN list that the largest-bin table does not hold. The
+controller then flushes bins in turn until the append can take a pair
+(section 6.8).
+
 5.6 List start offset
 ---------------------
 
@@ -409,7 +416,9 @@ CLOSING      Wait until the close completes, then visit again
 ===========  ===========================================================
 
 The sweep ends when all of its closes have completed. Appends of the next
-pass stay in the bank's queue until then. Every bin is closed at every end
+pass stay in the bank's queue until then. A bank starts a sweep only while
+it holds fewer than two finished sweeps whose notice has not been sent
+(section 6.8), and the marker waits at the head of its queue until then. Every bin is closed at every end
 of pass and is fetched once, so a head fetch for one pass cannot return
 the list of the next.
 
@@ -477,15 +486,26 @@ request is sent once the B response of the flush line has arrived.
 
 A bank refuses the flush of a bin that is not OPEN. A parked bin whose
 flush is refused is EMPTY, and its append waits for a list-start pair that
-no flush of that bin can supply. The refusal blocks only the parked-bin
-choice for that bank, until the bank's append is no longer parked, a close
+no flush of that bin can supply. The refusal blocks the parked-bin choice
+for that bank until the bank's append is no longer parked, a close
 completion arrives from any bank or a list is freed. Table bins stay
-eligible throughout, so a refusal cannot stall the controller.
+eligible throughout.
+
+The memory may then be held only by OPEN lists that the table does not
+hold, because the table is fed by chunk switches and every bank waits
+behind the parked append. So while a parked bin is refused, no table bin
+is eligible and no partial render is in flight, the controller scans the
+512 bins, bank by bank, with one flush at a time. A bin that is not OPEN
+refuses and is passed. An OPEN bin is flushed and rendered as usual, and
+the scan resumes after its list has been freed if the append is still
+parked. A refusal therefore stalls the controller only while no OPEN bin
+holds memory.
 
 Flushes are tagged with their pass by counting sweeps. Each bank keeps a
 count of its end-of-pass sweeps that have finished but whose notice has not
 yet been sent, up to two, with the line sequence number at which each
-sweep ended. A flush is tagged at its handshake with the count of its bank,
+sweep ended. Every notice is also sent to the banks a cycle later, and a
+bank starts no sweep while it holds two (section 6.4). A flush is tagged at its handshake with the count of its bank,
 and every notice decrements the tags. A partial-render request is sent only
 when its tag is 0, so a list flushed in a bank whose sweep has already
 ended follows the notice of the ending pass. Flushes to the other banks go
@@ -517,22 +537,46 @@ one is pending, so the core samples stable data. An APB reset can drop the
 request but cannot change the data, and a commit is applied in full or not
 at all.
 
-In the core the request passes a two-flop synchronizer with no reset, and
-the acknowledge follows the synchronized request. A commit is applied only
-on a rising edge of the synchronized request between two samples taken
-after the core reset has ended. In the first cycle after that reset the
-previous sample is loaded from the synchronizer rather than reset to 0, so
-a request that was already high during the reset is acknowledged without
-being applied.
+In the core the commit request passes a two-flop synchronizer with no
+reset, and the acknowledge follows the synchronized request. A commit is
+applied only on a rising edge of the synchronized request between two
+samples taken after the core reset has ended. In the first cycle after
+that reset the previous sample is loaded from the synchronizer rather than
+reset to 0, so a request that was already high during the reset is
+acknowledged without being applied.
+
+A write to SNAPSHOT raises the snapshot request at the ``apb_pclk`` edge
+that completes the write. The snapshot is a four-phase handshake whose
+APB-side acknowledge is also returned to the core through a two-flop
+synchronizer. The core captures STATUS, ERRORS and USAGE into holding
+registers while it sees the request high and the returned acknowledge
+low, and then raises its acknowledge. That acknowledge reaches the APB side
+through a two-flop synchronizer and two more registers, and the APB side
+loads the holding registers and drops its request when it is high. The
+holding registers therefore never change while the APB side can load them.
+COMMIT[1] reads 1 from the SNAPSHOT write until the APB side's acknowledge
+has fallen again.
+
+A core reset drops the core's acknowledge and raises a reset flag, which
+reaches the APB side through a two-flop synchronizer. The flag falls when
+the core sees the returned acknowledge low, at the edge of the next capture
+at the latest. While the flag is seen, the APB side loads nothing, and if
+it has already loaded while its acknowledge is still high, it raises the
+request again. The acknowledge takes two stages more than the flag, so the
+flag of a reset asserted while an acknowledge is high always arrives while
+that acknowledge is still seen. A snapshot still pending at the third
+``apb_pclk`` edge after the reset's first ``clk`` edge therefore completes
+with a capture taken after the reset. One that completes earlier may hold
+the capture from before it.
 
 The condition that the block holds no chunk, which gates a change of pool
 base, is formed from three reports. Each bank counts its bins that are not
 EMPTY and reports ``bins_idle`` at zero. The tracker reports ``lists_idle``
 when no closed list is waiting for its free and no free walk is active, and
 the line path reports ``wq_empty``. The AND of the four ``bins_idle``,
-``lists_idle`` and ``wq_empty`` is the condition. Chunk units are relative to the pool base, so chunks held
-unassigned in the allocator's prefetch queues and the banks' pair pools
-stay valid across the change.
+``lists_idle`` and ``wq_empty`` is the condition. Chunk units are relative
+to the pool base, so chunks held unassigned in the allocator's prefetch
+queues and the banks' pair pools stay valid across the change.
 
 7 Hand-off rules
 ================

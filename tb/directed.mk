@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------
+# directed.mk    Directed testbench targets
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------
+
+DIRECTED_DIR    := $(BUILD)/bench_directed
+DIRECTED_RTL    := rtl/pbm_pkg.sv $(filter-out rtl/pbm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+DIRECTED_MODELS := $(sort $(wildcard sim/*.v))
+DIRECTED_TB     := tb/sakai_pbm_directed_tb.sv
+DIRECTED_BIN    := $(DIRECTED_DIR)/obj/Vsakai_pbm_directed_tb
+DIRECTED_PERIOD := 1.0667
+DIRECTED_JOBS   := 4
+VERILATOR       ?= verilator
+
+DIRECTED_RUNS   := descriptors_out_table_empty descriptors_out_parked_on_empty third_sweep_ahead \
+                   end_of_pass_in_link snapshot_cut_by_reset
+
+DIRECTED_FLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Werror-INITIALDLY -Werror-MULTIDRIVEN --top-module sakai_pbm_directed_tb -j $(DIRECTED_JOBS)
+
+.PHONY: bench-directed bench-directed-build
+
+# ------------------------------------------------------------------
+# Verilator directed bench
+# ------------------------------------------------------------------
+
+bench-directed-build: $(DIRECTED_BIN)
+
+$(DIRECTED_BIN): $(DIRECTED_TB) $(DIRECTED_RTL) $(DIRECTED_MODELS)
+	mkdir -p $(DIRECTED_DIR)
+	$(VERILATOR) $(DIRECTED_FLAGS) --Mdir $(DIRECTED_DIR)/obj $(DIRECTED_RTL) $(DIRECTED_MODELS) $(DIRECTED_TB) \
+	  > $(DIRECTED_DIR)/build.log 2>&1 || { tail -n 40 $(DIRECTED_DIR)/build.log; exit 1; }
+
+# Each run starts from power-up. A run passes only when its last line,
+# ahead of the simulator's own closing lines, is BENCH PASS.
+bench-directed: $(DIRECTED_BIN)
+	@printf '%s\n' $(DIRECTED_RUNS) | xargs -P $(DIRECTED_JOBS) -I RUN sh -c \
+	  '$(DIRECTED_BIN) +test=RUN +period_ns=$(DIRECTED_PERIOD) > $(DIRECTED_DIR)/RUN.log 2>&1; \
+	   if [ "$$(grep -v "^- " $(DIRECTED_DIR)/RUN.log | tail -n 1)" = "BENCH PASS" ] && \
+	      ! grep -q "BENCH FAIL" $(DIRECTED_DIR)/RUN.log; then echo "PASS RUN"; else echo "FAIL RUN"; fi' \
+	  | sort -k2 | tee $(DIRECTED_DIR)/verdicts.txt
+	@! grep -q "^FAIL" $(DIRECTED_DIR)/verdicts.txt
