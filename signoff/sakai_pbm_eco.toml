@@ -117,4 +117,4 @@ reason = "the core changes the snapshot registers only while it sees the APB sid
 top      = "sakai_pbm_directed_tb"
 files    = ["tb/sakai_pbm_directed_tb.sv"]
 plusargs = ["+test=descriptors_out_table_empty", "+test=third_sweep_ahead", "+test=end_of_pass_in_link",
-            "+test=snapshot_cut_by_reset"]
+            "+test=snapshot_cut_by_reset", "+test=descriptors_out_parked_on_empty"]
