@@ -36,3 +36,6 @@ run,record,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 31,31_scan_order.rst,make signoff of d485e53 in a second checkout (development run; first start stopped at the clock trees on repair_design after the new stitch); scan chains ordered along the clock trees (14163 of 15427 hops within one leaf); hold cells 2071 (run 30: 12591); SIGNOFF PASS (28 checks); project checks pass,14.4,0.0,10.4,0,0,11740.5,75518
 32,32_clean_signoff.rst,make signoff from a clean checkout of fdc1744 on an empty build/ (frozen part 1 h 52 min); frozen database byte for byte run 31's; hold cells 2071; SIGNOFF PASS (28 checks); project checks pass,14.4,0.0,10.4,0,0,11740.5,75518
 32e,32_clean_signoff.rst,write-queue ECO on run 32's frozen database in the same make signoff (789 cells added; 0 moved); routed 0 violations; no swaps; SIGNOFF PASS sakai_pbm_eco (29 checks); make signoff 3 h 2 min 56 s with exit 0,10.3,0.0,11.3,0,0,11819.7,76201
+33,33_mended_rtl.rst,make signoff of 7681800 (mended RTL) on an empty build/; stopped in the timing ECO's swap session when the snapshot sweep failed on that RTL; flow figures only (timing ECO -0.2 ps setup at SS before its swaps); nothing signed off,,,,0,,,67731
+34,34_clean_signoff.rst,make signoff from a clean checkout of 9a35ff0 (mended RTL) on an empty build/ (frozen part 2 h 21 min); hold cells 2035; SIGNOFF PASS (28 checks); check-clock-trees fails (clk skew 67.0 ps at SS against 60 ps),2.9,0.0,11.3,0,0,11741.7,75598
+34e,34_clean_signoff.rst,write-queue ECO on run 34's frozen database; stopped in the repair on the global route (RSZ-0074); three changes of the stage stopped with EST-0104 and were not kept; make signoff exit 2,,,,,,,

@@ -1,20 +1,20 @@
 name,figure,value
 sakai_pbm,bench_appends_per_cycle,3.485
-sakai_pbm,bench_cycles,44877
+sakai_pbm,bench_cycles,45018
 sakai_pbm,bench_lines_per_cycle,0.836
-sakai_pbm,cell_area_um2,11740.5
+sakai_pbm,cell_area_um2,11741.7
 sakai_pbm,core_area_um2,36135.5
 sakai_pbm,die_area_um2,37813.5
-sakai_pbm,excepted_endpoints,330
+sakai_pbm,excepted_endpoints,338
 sakai_pbm,exceptions,17
-sakai_pbm,hold_slack_ns,0.010409
+sakai_pbm,hold_slack_ns,0.011306
 sakai_pbm,max_delays_ns,1.0667
 sakai_pbm,period_ns,1.0667
-sakai_pbm,power_mw,169.147
-sakai_pbm,setup_slack_ns,0.014443
-sakai_pbm,synth_cells,67092
-sakai_pbm,timed_endpoints,66847
-sakai_pbm,wire_length_um,685876
+sakai_pbm,power_mw,169.233
+sakai_pbm,setup_slack_ns,0.002895
+sakai_pbm,synth_cells,67312
+sakai_pbm,timed_endpoints,66943
+sakai_pbm,wire_length_um,679505
 sakai_pbm_eco,bench_appends_per_cycle,3.485
 sakai_pbm_eco,bench_cycles,44877
 sakai_pbm_eco,bench_lines_per_cycle,0.836

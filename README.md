@@ -16,10 +16,9 @@ at 937.5 MHz (1,066.7 ps), with 22 SRAM macros.
 
 ![Routed layout](runs/sakai_pbm_routed.png)
 
-The picture is run 31's frozen database (the timing ECO's, `7_eco`),
-drawn by `flow/image.tcl`. It has the floorplan and macros of release
-1.0.1, whose figures the targets table gives, with the scan chains
-ordered along the clock trees (below).
+The picture is run 34's frozen database (the timing ECO's, `7_eco`),
+drawn by `flow/image.tcl`, with the mended RTL of the current commit on
+the floorplan and macros of the releases.
 
 The specification is `doc/plan.rst`, the ports, registers and ordering rules
 are in `doc/interface.rst`, and `doc/integration.rst` holds the notes for chip
@@ -28,98 +27,134 @@ run that covers each, and `doc/protocol_models.rst` the two Murphi models.
 
 ## Targets and measured results
 
-The figures of release 1.1 come from run 32 (`runs/32_clean_signoff.rst`):
-one `make signoff` on a fresh clone of commit fdc1744 with `build/`
-linked to an empty folder, run alone on the machine. It rebuilt the
-frozen database from the RTL to GDS, ran the project's checks and the
-whole `signoff run` on it, took the write-queue ECO on that database, ran
-its checks and its whole `signoff run`, and built the views of both. It
-exited with status 0. Release 1.0.1's frozen figures (run 30,
-`runs/30_clean_signoff.rst`) stand beside them. Each figure is the
-sign-off run's unless the row names another source.
+The figures of the current commit come from run 34 (`runs/34_clean_signoff.rst`):
+one `make signoff` on a fresh clone of commit 9a35ff0, which holds the
+mended RTL, with `build/` linked to an empty folder. It rebuilt the
+frozen database from the RTL to GDS and ran the project's checks and the
+whole `signoff run` on it. The write-queue ECO on that database stopped
+in its repair on the global route (Status, below), so the ECO column
+gives release 1.1's ECO database (run 32). The checkout moved to commit
+7f4879b during the run, which changed only the bench, documents and
+sign-off configurations. Release 1.1's frozen figures stand beside them.
+Each figure is the sign-off run's unless the row names another source.
 
-| Target | Specification | Frozen, run 32 | ECO, run 32 | Frozen, release 1.0.1 (run 30) |
+| Target | Specification | Frozen, run 34 | ECO, release 1.1 (run 32) | Frozen, release 1.1 (run 32) |
 |---|---|---|---|---|
-| Setup and hold after the clock trees, SS and FF | no negative slack | setup +8.3 ps (SS), hold +25.8 ps (SS) and +8.9 ps (FF) | new paths +85.1 ps at SS on placement estimates, +54.3 ps on the global route after its repair; the block +10.3 ps (SS), hold +17.2 ps (SS) and +11.3 ps (FF) after the route | setup +8.6 ps (SS), hold +13.0 ps (SS) and +8.6 ps (FF) |
+| Setup and hold after the clock trees, SS and FF | no negative slack | **not met**: setup -43.0 ps (SS, TNS -63.8 ps), hold +19.5 ps (SS) and +9.0 ps (FF); the global route's repair took setup to -10.4 ps | new paths +54.3 ps at SS on the global route after its repair; the block +10.3 ps (SS), hold +17.2 ps (SS) and +11.3 ps (FF) after the route | setup +8.3 ps (SS), hold +25.8 ps (SS) and +8.9 ps (FF) |
 | Global route overflow | none before detailed routing | 0 | 0 | 0 |
 | Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block) | 0 |
-| Setup, extracted parasitics | no negative slack | func +14.4 ps at SS, +143.3 ps at TT, +197.2 ps at FF; shift +796.4, +880.3 and +924.0 ps; TNS 0 | func +10.3 ps at SS, +139.3 ps at TT, +193.5 ps at FF; shift +796.7, +880.5 and +924.1 ps; TNS 0 | func +13.6, +118.5 and +176.7 ps; shift +796.9, +880.5 and +923.9 ps |
-| Hold, extracted parasitics | no negative slack | +13.4 ps at SS, +15.5 ps at TT, +10.4 ps at FF (func and shift); TNS 0 | +17.2 ps at SS, +16.9 ps at TT, +11.3 ps at FF; TNS 0 | +6.0, +9.9 and +6.4 ps |
-| Slew and capacitance | within Liberty's limits | no pin over (worst slew 292.1 ps against 320 ps at SS; capacitance 21.02 fF against 23.04 fF) | no pin over (worst slew 289.4 ps at SS; capacitance 20.76 fF) | no pin over (298.0 ps; 20.85 fF) |
-| Standard cells | about 48,000 (limit 96,000) | 67,092 synthesized, 75,518 placed | 67,296 synthesized from the patched RTL, 76,201 placed | 67,092 synthesized, 86,102 placed |
-| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 2,071 | not counted | 12,591 |
-| Cell area | recorded | 11,740.5 um2 | 11,819.7 um2 | 12,825.5 um2 |
+| Setup, extracted parasitics | no negative slack | func +2.9 ps at SS, +150.4 ps at TT, +205.8 ps at FF; shift +596.7, +731.1 and +806.0 ps; TNS 0 | func +10.3 ps at SS, +139.3 ps at TT, +193.5 ps at FF; shift +796.7, +880.5 and +924.1 ps; TNS 0 | func +14.4, +143.3 and +197.2 ps; shift +796.4, +880.3 and +924.0 ps |
+| Hold, extracted parasitics | no negative slack | +24.6 ps at SS, +21.0 ps at TT, +11.3 ps at FF (func and shift); TNS 0 | +17.2 ps at SS, +16.9 ps at TT, +11.3 ps at FF; TNS 0 | +13.4, +15.5 and +10.4 ps |
+| Slew and capacitance | within Liberty's limits | no pin over (worst slew 282.1 ps against 320 ps at SS; capacitance 19.62 fF against 23.04 fF) | no pin over (worst slew 289.4 ps at SS; capacitance 20.76 fF) | no pin over (292.1 ps; 21.02 fF) |
+| Standard cells | about 48,000 (limit 96,000) | 67,312 synthesized, 75,598 placed | 67,296 synthesized from the patched RTL, 76,201 placed | 67,092 synthesized, 75,518 placed |
+| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 2,035 | not counted | 2,071 |
+| Cell area | recorded | 11,741.7 um2 | 11,819.7 um2 | 11,740.5 um2 |
 | Macros | 22 | 22 | 22 | 22 |
-| SLVT share | at most 25% | 11.3% of synthesized cells, 10.8% of placed cells at placement | not measured | the same |
-| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.44% at the floorplan and 60.14% after the timing ECO (measured) | 60.36% after the ECO (outline frozen) | 56.44% at the floorplan, 63.15% after the timing ECO |
+| SLVT share | at most 25% | 11.5% of synthesized cells, 10.9% of placed cells at placement | not measured | 11.3% and 10.8% |
+| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.48% at the floorplan and 60.15% after the timing ECO (measured) | 60.36% after the ECO (outline frozen) | 56.44% at the floorplan, 60.14% after the timing ECO |
 | Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same (frozen) | the same |
-| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 54.7 ps (SS) and 50.6 ps (FF), insertion 312.6 to 367.3 ps (SS) and 184.2 to 234.8 ps (FF); apb_pclk 5.3 and 5.4 ps, insertion up to 97.8 ps (SS) and 58.3 ps (FF) | clk skew 51.0 ps (SS) and 52.2 ps (FF), insertion 316.3 to 367.3 ps (SS) and 184.5 to 236.7 ps (FF); apb_pclk 5.0 and 4.9 ps, insertion up to 97.0 ps (SS) and 57.7 ps (FF) | clk skew 53.5 ps (SS) and 49.4 ps (FF), insertion up to 363.0 ps (SS) |
-| Port register arrival | within 5% of the period or 30 ps of the mean | 21.1 ps at SS in func and in shift (limit 53.3 ps) | 21.7 ps at SS, the worst of both modes | 25.2 ps in func, 26.5 ps in shift |
-| Hold buffers on macro inputs | recorded | 37 of 469 after the clock trees | no change | 34 of 5,073 |
-| Static IR drop per rail | 2% | 1.031% on VDD, 1.373% on VSS (estimate: abstract macros) | 1.032% and 1.373% (estimate) | 1.163% and 1.373% |
-| Power, workload | recorded | 169.1 mW at TT, 146.9 mW of it in the macros (estimate) | 169.2 mW (estimate) | 169.1 mW, 146.9 mW in the macros |
+| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | **not met at SS**: clk skew 67.0 ps (SS) and 52.2 ps (FF), insertion 284.9 to 351.9 ps (SS) and 170.3 to 222.5 ps (FF); apb_pclk 12.8 and 14.0 ps, insertion up to 100.5 ps (SS) and 63.1 ps (FF) (`check-clock-trees`) | clk skew 51.0 ps (SS) and 52.2 ps (FF), insertion 316.3 to 367.3 ps (SS) and 184.5 to 236.7 ps (FF); apb_pclk 5.0 and 4.9 ps | clk skew 54.7 ps (SS) and 50.6 ps (FF), insertion 312.6 to 367.3 ps (SS) |
+| Port register arrival | within 5% of the period or 30 ps of the mean | 20.1 ps at SS, 24.0 ps at FF (limit 53.3 ps) | 21.7 ps at SS, the worst of both modes | 21.1 ps at SS |
+| Hold buffers on macro inputs | recorded | 185 of 685 after the clock trees | no change | 37 of 469 |
+| Static IR drop per rail | 2% | 1.110% on VDD, 1.374% on VSS (estimate: abstract macros) | 1.032% and 1.373% (estimate) | 1.031% and 1.373% |
+| Power, workload | recorded | 169.2 mW at TT, 146.9 mW of it in the macros (estimate) | 169.2 mW (estimate) | 169.1 mW, 146.9 mW in the macros |
 | DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 | 0 |
 | LVS (connectivity traced from the GDS) | clean | clean | clean | clean |
-| Appends a cycle, sustained workload | at least 1.8, or 0.9 at width 2 | 3.485 (bench run `workload`) | 3.485 on the patched RTL | 3.485 |
-| Lines a cycle, sustained workload | at least 0.45, or 0.225 at width 2 | 0.836 (bench run `workload`) | 0.836 on the patched RTL | 0.836 |
+| Appends a cycle, sustained workload | at least 1.8, or 0.9 at width 2 | 3.485 (bench run `workload`) | 3.485 on the patched RTL of release 1.1 | 3.485 |
+| Lines a cycle, sustained workload | at least 0.45, or 0.225 at width 2 | 0.836 (bench run `workload`) | 0.836 on the patched RTL of release 1.1 | 0.836 |
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL | the same |
-| ECO added cells | under 1,000 |  | 789 (519 from the netlist patch, 270 repair buffers), 106 removed, 15 resized or moved by the stage, 0 moved by sign-off's frozen check | 754 on its ECO database |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks; frozen ports, pins, pin order, outline and placement unchanged | SIGNOFF PASS, 28 checks |
-| Release bars (`make release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` | `SIGNOFF PASS sakai_pbm_eco: 30 passed` | `SIGNOFF PASS sakai_pbm: 29 passed` |
-| `make signoff` wall time | | 3 h 2 min 56 s (run 32) for both databases and the views, exit status 0; the frozen part 1 h 52 min 21 s | | 5 h 44 min 11 s |
+| ECO added cells | under 1,000 |  | 789 (519 from the netlist patch, 270 repair buffers), 106 removed, 0 moved by sign-off's frozen check | |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
+| Release bars (`signoff run --release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` (run 34, 23:11 to 23:28) | `SIGNOFF PASS sakai_pbm_eco: 30 passed` (release 1.1) | `SIGNOFF PASS sakai_pbm: 29 passed` |
+| `make signoff` wall time | | 2 h 31 min 43 s (run 34) to the ECO stage's stop, exit status 2; the frozen part 2 h 21 min 30 s | 3 h 2 min 56 s (run 32), exit status 0 | |
 
 ## Status
 
-**Release 1.1** is the commit that adds this paragraph, tagged `v1.1`.
-The block is **signed off in full**: run 32, one `make signoff` of commit
-fdc1744 on an empty `build/`, ended with exit status 0 after 3 h 2 min
-56 s (04:47:28 to 07:50:24), with SIGNOFF PASS for `sakai_pbm` and
-`sakai_pbm_eco` and every project check passing, and `make release` then
-passed on its databases. Release 1.0.1 (tag `v1.0.1`) had the scan chains
-stitched by placement alone and 12,591 hold cells.
+**Release 1.1** (tag `v1.1`) is still the last release, with its frozen
+and ECO databases signed off in full (runs 32 and `make release`).
 
-Closed in run 32:
+The current commit's RTL mends four faults of release 1.1. Each is shown
+by a run of the directed testbench that fails on release 1.1's RTL and
+passes now:
 
-- `signoff run signoff/sakai_pbm.toml`: SIGNOFF PASS, 28 checks passed.
-- `signoff run signoff/sakai_pbm_eco.toml`: SIGNOFF PASS, 29 checks
-  passed, with 789 cells added against the goal of under 1,000 and the
-  frozen ports, pins, pin order, outline and placement unchanged.
-- `signoff run --release` (`make release`) on both databases:
-  `SIGNOFF PASS sakai_pbm: 29 passed` and
-  `SIGNOFF PASS sakai_pbm_eco: 30 passed` (08:13:24 to 08:39:03, on run
-  32's databases in its checkout).
-- The project's checks: `check-targets` (12 of 12) and `four-state`
-  pass, `check-clock-trees` and `scan-shift` (15,435 flops in 8 chains)
-  pass on both databases, and the views of both databases pass
-  `scripts/check_views.py`, with the ECO database's pins equal to the
-  frozen ones.
-- Hold cells: 2,071 on the frozen database, against the goal of at most
-  6,327 (half of run 29's 12,655) and release 1.0.1's 12,591 (section
-  below).
+| Fault of release 1.1 | Mend | Run |
+|---|---|---|
+| Binning stopped for good when the descriptors ran out while the largest-bin table was empty and a bank waited on a refused EMPTY bin | The overflow controller then flushes the bins in turn until the append can take a pair (block specification, section 6.8) | `descriptors_out_table_empty`, `descriptors_out_parked_on_empty` |
+| A bank could finish a third sweep ahead of the notices, which the controller did not count, and the last notice never came | A bank sweeps at most two passes ahead of the notices (section 6.4) | `third_sweep_ahead` |
+| STATUS[4] missed an end-of-pass command held in the tiler link's input register or queue | The command counts from the cycle after its tiler handshake | `end_of_pass_in_link` |
+| A snapshot cut by a short core reset completed with the capture from before the reset | The core's reset flag blocks the load and has a load already made taken again (section 6.10) | `snapshot_cut_by_reset` |
+
+Run 34 laid the mended RTL out from an empty `build/`. Its frozen
+database has SIGNOFF PASS (28 checks) and passes the release bars
+(`SIGNOFF PASS sakai_pbm: 29 passed`). The write-queue ECO on it did not complete:
+
+- The ECO stage stopped in its repair on the global route with RSZ-0074,
+  on a net of the patch whose incremental route reached one of its three
+  pins. Routing the new cells' nets again let the repair pass, but the
+  stage then stopped with EST-0104 at the end of the repair's own
+  incremental route, and two other placements of that reroute did the
+  same (run 34's record, section 3). The flow was left as it was, so the
+  ECO database, its sign-off and the views of this layout are not built,
+  and `make signoff` ended with exit status 2.
+
+Two of the plan's targets are also not met on run 34's frozen database
+(`check-clock-trees` fails):
+
+- `clk` skew at SS is 67.0 ps against 60 ps. The 64 flops of one gated
+  slot of the line path (`u_line_path.u_lane3.g_slot[9]`) arrive from
+  284.9 ps and the latest slot from 351.9 ps. The tree builder balances
+  the slots' gated branches coarsely, and the timing ECO's leaf swaps
+  act on late leaves only. Sign-off's own clock checks pass. Run 32's
+  placement with the same flow held the skew to 54.7 ps.
+- Setup after the clock trees is -43.0 ps at SS (TNS -63.8 ps). The
+  global route's repair took it to -10.4 ps and the timing ECO to +2.9 ps.
+
+Passed in run 34 on the frozen database: `signoff run
+signoff/sakai_pbm.toml` (SIGNOFF PASS, 28 checks), `check-targets` (12 of
+12), `scan-shift` (15,459 flops in 8 chains) and `four-state`. The main
+bench, the directed bench (`make bench-directed`, five runs), coverage
+and mutants pass on the current commit, and the directed runs also pass
+on the write-queue patch's RTL.
 
 Open:
 
+- The write-queue ECO on run 34's database, its sign-off, the views of
+  both databases and a release of the mended RTL.
+- The two targets above.
+- Sign-off's `lock` check holds the main testbench equal to a fixed
+  copy, so the runs of the mends stand in a second testbench,
+  `tb/sakai_pbm_directed_tb.sv`. `make test` runs it (`make
+  bench-directed`), and both sign-off configurations list it as an extra
+  bench, so the coverage and mutants checks count its runs, but a
+  release run does not.
+- A snapshot that completes within three `apb_pclk` cycles and one `clk`
+  cycle of a core reset's assertion may hold the capture from before the
+  reset (interface specification, section 6). The window is set by the
+  synchronizers.
+- Weaknesses of the new runs and one case argued from the RTL are listed
+  in the design review, section 3. `descriptors_out_table_empty` reaches
+  the stall only for the renderer delays of its seed, and
+  `descriptors_out_parked_on_empty` builds its state with lists in bank 1
+  too and runs only without watermark and reserve, because the load as
+  first described leaves descriptors free.
 - The flow is not repeatable at placement. `optimize_mirroring` after
-  legalization left one cell of run 32 in another orientation than in
-  run 31, and runs 29 and 30 ended on different routes for the same
-  reason. Runs 31 and 32 then wrote the same clock-tree and final
-  databases byte for byte, but a rebuild may still end on another
-  database, and which one cannot be told beforehand.
-- The ECO routes the whole block again from its guides, so the port
-  slack moves, by up to -25.1 ps on `m_axi_awvalid` setup in `func` at
-  SS (integration notes, section 9). The ECO database's worst setup at SS
-  is +10.3 ps, inside bank 3.
+  legalization leaves cells in other orientations from run to run, so a
+  rebuild may end on another database, and which one cannot be told
+  beforehand.
+- In release 1.1 the ECO routes the whole block again from its guides,
+  so the port slack moves, by up to -25.1 ps on `m_axi_awvalid` setup in
+  `func` at SS (integration notes, section 9).
 - The ECO's new cells do not stand in the area that the floorplan
   reserved beside the free path. Three attempts that held them there
   missed setup at SS after the route (runs 20, 23 and 25, below); the
   stage places them among the cells that they connect to, and none of
   the signed-off block's cells moved.
-- The scan stitch is 51% longer than the placement stitch, and the
-  workload power did not fall with the hold cells (169.1 mW in both
-  releases).
+- The scan stitch along the clock trees is longer than the placement
+  stitch, and the workload power did not fall with the hold cells (169.2
+  mW in run 34 against release 1.0.1's 169.1 mW).
 - Three mutants survive; their reasons are below.
-- The tags `v1.0` and `v1.0.1` were not built again after this change.
-  Their commits are unchanged.
+- The tags `v1.0`, `v1.0.1` and `v1.1` were not built again after this
+  change. Their commits are unchanged.
 
 ### Scan chains along the clock trees
 
@@ -179,11 +214,14 @@ on run 26's route, and run 30 repeats run 28 from an empty `build/`.
 
 ### Verification and the write-queue ECO
 
-The RTL is frozen at commit 950c2e7: later RTL changes need a reason from
-a report, a review or a failing test. Its bench of twelve runs passes, and
-so do the sign-off tool's coverage and mutants checks. The mutants check
-catches 28 of 30 mutants over all modules and 19 of 20 in control logic.
-Three survive. One (the bitmap macro's clock inverted) cannot be seen at
+The RTL was frozen at commit 950c2e7, and later RTL changes need a reason
+from a report, a review or a failing test. Since then it has changed only
+for the four mends of commits 7681800 and 9a35ff0. The main
+bench of twelve runs and the directed bench of five pass, and so do the
+sign-off tool's coverage and mutants checks. The mutants check catches
+28 of 30 mutants over all modules and 19 of 20 in control logic, and the
+main bench alone, which is what a release run counts, 27 of 30 and 19 of
+20. Three survive. One (the bitmap macro's clock inverted) cannot be seen at
 zero delay, and one needs two class-3 pair takes in consecutive cycles,
 which a bank never makes. The third inverts the close-completion term of
 bank 0's sweep wake. The wake then fires for every other operation in A1,
@@ -234,8 +272,9 @@ CI runs `.ci/run`, which calls the test command:
 
     make test
 
-`make test` runs `signoff run signoff/sakai_pbm.toml --only lock,design,bench,coverage,mutants`
-and then the flow through placement with its checks (`make ci-flow`):
+`make test` runs `signoff run signoff/sakai_pbm.toml --only lock,design,bench,coverage,mutants`,
+then the directed bench (`make bench-directed`), and then the flow through
+placement with its checks (`make ci-flow`):
 placed timing, the floorplan and scan check, and `signoff run --early` on the
 placed database.
 
@@ -244,6 +283,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | Builds the Verilator bench and runs its twelve runs |
+| `make bench-directed` | Builds the directed Verilator bench and runs its five runs |
 | `make four-state` | Icarus run: no control output unknown after either reset |
 | `make model-test` | Checks the reference model against hand-worked facts |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
@@ -287,7 +327,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs Debian's
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | Simulation models of the three SRAM macros and the clock-gate cell |
-| `tb/` | Top-level bench and four-state bench |
+| `tb/` | Top-level bench, directed bench and four-state bench |
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/` | Generated cases and planted faults |
 | `flow/` | Tcl flow library, per-block settings and mode constraints |
