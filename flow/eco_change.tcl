@@ -752,6 +752,12 @@ report_check_types -max_slew -max_capacitance -violators > $out/reports/${stage}
 # cells are legalized and their nets routed again.
 set wq_grt_setup_margin_ps 40.0
 if {[new_path_slack $new_pins max slow] < $wq_grt_setup_margin_ps} {
+    # On run 34's database the incremental route left a net of the patch
+    # with a route to one of its three pins, and the repair stopped on it
+    # (RSZ-0074). The block is therefore routed globally once in full, and
+    # the repair reads that route.
+    global_route -congestion_iterations 50 -allow_congestion
+    estimate_parasitics -global_routing
     global_route -start_incremental
     set new_insts {}
     foreach inst [$block getInsts] {

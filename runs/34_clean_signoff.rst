@@ -141,11 +141,24 @@ reconnection of its pin, let the repair pass, but the stage then stopped
 at the end of the repair's own incremental route with ``[ERROR EST-0104]
 inconsistent parasitics state``. Placing that reroute before the first
 estimate on the global route, and taking the estimate back to placement
-before the repair's route, stopped with the same error. None of the
-changes was kept, so the flow is that of run 32, and the write-queue ECO
-has not been taken on this database. Its sign-off and the views of both
+before the repair's route, stopped with the same error. None of those
+changes was kept. Its sign-off and the views of both
 databases (``make handoff``) were not built, and ``make signoff`` ended
 with exit status 2 at 22:40:04, after 2 h 31 min 43 s.
+
+A fourth change routes the block globally in full (``global_route
+-congestion_iterations 50 -allow_congestion``) and estimates on that
+route before the repair's incremental route. With it, ``make
+eco-global-route`` passed at 23:52:38: the repair on the global route
+took the new paths from -128.3 ps to +45.9 ps of setup at SS (hold +29.3
+ps at FF) with 763 new cells, though the estimate warned of missing routes
+to a few pins (EST-0350, for example ``u_overflow.sweep_done_q[2]``).
+That change is committed in ``flow/eco_change.tcl``. ``make handoff``
+then routed the whole block from 23:54, and at 00:52 its detailed route
+was in its tenth pass with 116 violations (634, 445, 286, 155 and 116 in
+the passes before), against run 32's eight passes to 0. The ECO
+database's sign-off, the views and the ECO's release bars were not
+reached before this record was written.
 
 4. Release bars of the frozen database
 ======================================

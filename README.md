@@ -93,9 +93,13 @@ database has SIGNOFF PASS (28 checks) and passes the release bars
   pins. Routing the new cells' nets again let the repair pass, but the
   stage then stopped with EST-0104 at the end of the repair's own
   incremental route, and two other placements of that reroute did the
-  same (run 34's record, section 3). The flow was left as it was, so the
-  ECO database, its sign-off and the views of this layout are not built,
-  and `make signoff` ended with exit status 2.
+  same (run 34's record, section 3), and `make signoff` ended with exit
+  status 2. The stage now routes the block globally in full before that
+  repair, and so passed the repair on the same database (new paths +45.9
+  ps of setup at SS). Its detailed route of the whole block was still
+  converging (116 violations in its tenth pass) when this commit was
+  made, so the ECO database, its sign-off and the views of this layout
+  are not yet built.
 
 Two of the plan's targets are also not met on run 34's frozen database
 (`check-clock-trees` fails):
