@@ -39,3 +39,4 @@ run,record,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 33,33_mended_rtl.rst,make signoff of 7681800 (mended RTL) on an empty build/; stopped in the timing ECO's swap session when the snapshot sweep failed on that RTL; flow figures only (timing ECO -0.2 ps setup at SS before its swaps); nothing signed off,,,,0,,,67731
 34,34_clean_signoff.rst,make signoff from a clean checkout of 9a35ff0 (mended RTL) on an empty build/ (frozen part 2 h 21 min); hold cells 2035; SIGNOFF PASS (28 checks); check-clock-trees fails (clk skew 67.0 ps at SS against 60 ps),2.9,0.0,11.3,0,0,11741.7,75598
 34e,34_clean_signoff.rst,write-queue ECO on run 34's frozen database; stopped in the repair on the global route (RSZ-0074); three changes of the stage stopped with EST-0104 and were not kept; make signoff exit 2,,,,,,,
+35,35_write_queue_eco.rst,write-queue ECO on run 34's frozen database with the stage of 45b89fe (full global route before its repair); 763 cells added 101 removed 0 moved; routed 0 violations in 17 passes; SIGNOFF PASS sakai_pbm_eco (29 checks) after make eco-except; views checked; check-clock-trees fails (clk skew 66.4 ps at SS),9.8,0.0,11.5,0,0,11818.9,76260

@@ -16,18 +16,18 @@ sakai_pbm,synth_cells,67312
 sakai_pbm,timed_endpoints,66943
 sakai_pbm,wire_length_um,679505
 sakai_pbm_eco,bench_appends_per_cycle,3.485
-sakai_pbm_eco,bench_cycles,44877
+sakai_pbm_eco,bench_cycles,45018
 sakai_pbm_eco,bench_lines_per_cycle,0.836
-sakai_pbm_eco,cell_area_um2,11819.7
+sakai_pbm_eco,cell_area_um2,11818.9
 sakai_pbm_eco,core_area_um2,36135.5
 sakai_pbm_eco,die_area_um2,37813.5
-sakai_pbm_eco,excepted_endpoints,330
+sakai_pbm_eco,excepted_endpoints,338
 sakai_pbm_eco,exceptions,17
-sakai_pbm_eco,hold_slack_ns,0.011336
+sakai_pbm_eco,hold_slack_ns,0.011472
 sakai_pbm_eco,max_delays_ns,1.0667
 sakai_pbm_eco,period_ns,1.0667
-sakai_pbm_eco,power_mw,169.194
-sakai_pbm_eco,setup_slack_ns,0.010346
-sakai_pbm_eco,synth_cells,67296
-sakai_pbm_eco,timed_endpoints,66847
-sakai_pbm_eco,wire_length_um,715112
+sakai_pbm_eco,power_mw,169.275
+sakai_pbm_eco,setup_slack_ns,0.009773
+sakai_pbm_eco,synth_cells,67574
+sakai_pbm_eco,timed_endpoints,66943
+sakai_pbm_eco,wire_length_um,706770

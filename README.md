@@ -27,51 +27,51 @@ run that covers each, and `doc/protocol_models.rst` the two Murphi models.
 
 ## Targets and measured results
 
-The figures of the current commit come from run 34 (`runs/34_clean_signoff.rst`):
-one `make signoff` on a fresh clone of commit 9a35ff0, which holds the
-mended RTL, with `build/` linked to an empty folder. It rebuilt the
-frozen database from the RTL to GDS and ran the project's checks and the
-whole `signoff run` on it. The write-queue ECO on that database stopped
-in its repair on the global route (Status, below), so the ECO column
-gives release 1.1's ECO database (run 32). The checkout moved to commit
-7f4879b during the run, which changed only the bench, documents and
-sign-off configurations. Release 1.1's frozen figures stand beside them.
-Each figure is the sign-off run's unless the row names another source.
+The figures of the current commit come from two runs. Run 34
+(`runs/34_clean_signoff.rst`) is one `make signoff` on a fresh clone of
+commit 9a35ff0, which holds the mended RTL, with `build/` linked to an
+empty folder. It rebuilt the frozen database from the RTL to GDS and
+signed it off. Run 35 (`runs/35_write_queue_eco.rst`) took the
+write-queue ECO on that database in the same checkout, with the ECO
+stage of commit 45b89fe, signed the ECO database off and built the views
+of both. The commits after 9a35ff0 change no input of the frozen stages.
+Release 1.1's frozen figures stand beside them. Each figure is the
+sign-off run's unless the row names another source.
 
-| Target | Specification | Frozen, run 34 | ECO, release 1.1 (run 32) | Frozen, release 1.1 (run 32) |
+| Target | Specification | Frozen, run 34 | ECO, run 35 | Frozen, release 1.1 (run 32) |
 |---|---|---|---|---|
-| Setup and hold after the clock trees, SS and FF | no negative slack | **not met**: setup -43.0 ps (SS, TNS -63.8 ps), hold +19.5 ps (SS) and +9.0 ps (FF); the global route's repair took setup to -10.4 ps | new paths +54.3 ps at SS on the global route after its repair; the block +10.3 ps (SS), hold +17.2 ps (SS) and +11.3 ps (FF) after the route | setup +8.3 ps (SS), hold +25.8 ps (SS) and +8.9 ps (FF) |
+| Setup and hold after the clock trees, SS and FF | no negative slack | **not met**: setup -43.0 ps (SS, TNS -63.8 ps), hold +19.5 ps (SS) and +9.0 ps (FF); the global route's repair took setup to -10.4 ps | new paths +45.9 ps at SS on the global route after its repair; the block -4.7 ps (SS) after the route and +9.8 ps after its swaps, hold +25.2 ps (SS) and +11.5 ps (FF) | setup +8.3 ps (SS), hold +25.8 ps (SS) and +8.9 ps (FF) |
 | Global route overflow | none before detailed routing | 0 | 0 | 0 |
-| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block) | 0 |
-| Setup, extracted parasitics | no negative slack | func +2.9 ps at SS, +150.4 ps at TT, +205.8 ps at FF; shift +596.7, +731.1 and +806.0 ps; TNS 0 | func +10.3 ps at SS, +139.3 ps at TT, +193.5 ps at FF; shift +796.7, +880.5 and +924.1 ps; TNS 0 | func +14.4, +143.3 and +197.2 ps; shift +796.4, +880.3 and +924.0 ps |
-| Hold, extracted parasitics | no negative slack | +24.6 ps at SS, +21.0 ps at TT, +11.3 ps at FF (func and shift); TNS 0 | +17.2 ps at SS, +16.9 ps at TT, +11.3 ps at FF; TNS 0 | +13.4, +15.5 and +10.4 ps |
-| Slew and capacitance | within Liberty's limits | no pin over (worst slew 282.1 ps against 320 ps at SS; capacitance 19.62 fF against 23.04 fF) | no pin over (worst slew 289.4 ps at SS; capacitance 20.76 fF) | no pin over (292.1 ps; 21.02 fF) |
-| Standard cells | about 48,000 (limit 96,000) | 67,312 synthesized, 75,598 placed | 67,296 synthesized from the patched RTL, 76,201 placed | 67,092 synthesized, 75,518 placed |
+| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block, 17 passes) | 0 |
+| Setup, extracted parasitics | no negative slack | func +2.9 ps at SS, +150.4 ps at TT, +205.8 ps at FF; shift +596.7, +731.1 and +806.0 ps; TNS 0 | func +9.8 ps at SS, +148.0 ps at TT, +205.0 ps at FF; shift +593.7, +728.7 and +803.5 ps; TNS 0 | func +14.4, +143.3 and +197.2 ps; shift +796.4, +880.3 and +924.0 ps |
+| Hold, extracted parasitics | no negative slack | +24.6 ps at SS, +21.0 ps at TT, +11.3 ps at FF (func and shift); TNS 0 | +25.2 ps at SS, +21.1 ps at TT, +11.5 ps at FF; TNS 0 | +13.4, +15.5 and +10.4 ps |
+| Slew and capacitance | within Liberty's limits | no pin over (worst slew 282.1 ps against 320 ps at SS; capacitance 19.62 fF against 23.04 fF) | no pin over (worst slew 291.6 ps at SS; capacitance 19.83 fF) | no pin over (292.1 ps; 21.02 fF) |
+| Standard cells | about 48,000 (limit 96,000) | 67,312 synthesized, 75,598 placed | 67,574 synthesized from the patched RTL, 76,260 placed (763 added, 101 removed) | 67,092 synthesized, 75,518 placed |
 | Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 2,035 | not counted | 2,071 |
-| Cell area | recorded | 11,741.7 um2 | 11,819.7 um2 | 11,740.5 um2 |
+| Cell area | recorded | 11,741.7 um2 | 11,818.9 um2 | 11,740.5 um2 |
 | Macros | 22 | 22 | 22 | 22 |
 | SLVT share | at most 25% | 11.5% of synthesized cells, 10.9% of placed cells at placement | not measured | 11.3% and 10.8% |
 | Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.48% at the floorplan and 60.15% after the timing ECO (measured) | 60.36% after the ECO (outline frozen) | 56.44% at the floorplan, 60.14% after the timing ECO |
 | Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same (frozen) | the same |
-| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | **not met at SS**: clk skew 67.0 ps (SS) and 52.2 ps (FF), insertion 284.9 to 351.9 ps (SS) and 170.3 to 222.5 ps (FF); apb_pclk 12.8 and 14.0 ps, insertion up to 100.5 ps (SS) and 63.1 ps (FF) (`check-clock-trees`) | clk skew 51.0 ps (SS) and 52.2 ps (FF), insertion 316.3 to 367.3 ps (SS) and 184.5 to 236.7 ps (FF); apb_pclk 5.0 and 4.9 ps | clk skew 54.7 ps (SS) and 50.6 ps (FF), insertion 312.6 to 367.3 ps (SS) |
-| Port register arrival | within 5% of the period or 30 ps of the mean | 20.1 ps at SS, 24.0 ps at FF (limit 53.3 ps) | 21.7 ps at SS, the worst of both modes | 21.1 ps at SS |
+| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | **not met at SS**: clk skew 67.0 ps (SS) and 52.2 ps (FF), insertion 284.9 to 351.9 ps (SS) and 170.3 to 222.5 ps (FF); apb_pclk 12.8 and 14.0 ps, insertion up to 100.5 ps (SS) and 63.1 ps (FF) (`check-clock-trees`) | **not met at SS**: clk skew 66.4 ps (SS) and 51.3 ps (FF), insertion 286.4 to 352.8 ps (SS) and 170.5 to 221.8 ps (FF); apb_pclk 12.3 and 13.5 ps (`check-clock-trees`) | clk skew 54.7 ps (SS) and 50.6 ps (FF), insertion 312.6 to 367.3 ps (SS) |
+| Port register arrival | within 5% of the period or 30 ps of the mean | 20.1 ps at SS, 24.0 ps at FF (limit 53.3 ps) | 20.5 ps at SS, 23.1 ps at FF | 21.1 ps at SS |
 | Hold buffers on macro inputs | recorded | 185 of 685 after the clock trees | no change | 37 of 469 |
-| Static IR drop per rail | 2% | 1.110% on VDD, 1.374% on VSS (estimate: abstract macros) | 1.032% and 1.373% (estimate) | 1.031% and 1.373% |
-| Power, workload | recorded | 169.2 mW at TT, 146.9 mW of it in the macros (estimate) | 169.2 mW (estimate) | 169.1 mW, 146.9 mW in the macros |
+| Static IR drop per rail | 2% | 1.110% on VDD, 1.374% on VSS (estimate: abstract macros) | 1.099% and 1.374% (estimate) | 1.031% and 1.373% |
+| Power, workload | recorded | 169.2 mW at TT, 146.9 mW of it in the macros (estimate) | 169.3 mW (estimate) | 169.1 mW, 146.9 mW in the macros |
 | DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 | 0 |
 | LVS (connectivity traced from the GDS) | clean | clean | clean | clean |
-| Appends a cycle, sustained workload | at least 1.8, or 0.9 at width 2 | 3.485 (bench run `workload`) | 3.485 on the patched RTL of release 1.1 | 3.485 |
-| Lines a cycle, sustained workload | at least 0.45, or 0.225 at width 2 | 0.836 (bench run `workload`) | 0.836 on the patched RTL of release 1.1 | 0.836 |
+| Appends a cycle, sustained workload | at least 1.8, or 0.9 at width 2 | 3.485 (bench run `workload`) | 3.485 on the patched RTL | 3.485 |
+| Lines a cycle, sustained workload | at least 0.45, or 0.225 at width 2 | 0.836 (bench run `workload`) | 0.836 on the patched RTL | 0.836 |
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL | the same |
-| ECO added cells | under 1,000 |  | 789 (519 from the netlist patch, 270 repair buffers), 106 removed, 0 moved by sign-off's frozen check | |
+| ECO added cells | under 1,000 |  | 763 (510 from the netlist patch, 253 from its repairs), 101 removed, 0 moved by sign-off's frozen check | |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
-| Release bars (`signoff run --release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` (run 34, 23:11 to 23:28) | `SIGNOFF PASS sakai_pbm_eco: 30 passed` (release 1.1) | `SIGNOFF PASS sakai_pbm: 29 passed` |
-| `make signoff` wall time | | 2 h 31 min 43 s (run 34) to the ECO stage's stop, exit status 2; the frozen part 2 h 21 min 30 s | 3 h 2 min 56 s (run 32), exit status 0 | |
+| Release bars (`signoff run --release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` (run 34, 23:11 to 23:28) | not run (run 35's record, section 4) | `SIGNOFF PASS sakai_pbm: 29 passed` |
+| `make signoff` wall time | | 2 h 31 min 43 s (run 34) to the ECO stage's stop, exit status 2; the frozen part 2 h 21 min 30 s | the ECO stage 1 h 20 min (23:44 to 01:04), its sign-off 19 min, the views 9 min (run 35) | |
 
 ## Status
 
 **Release 1.1** (tag `v1.1`) is still the last release, with its frozen
-and ECO databases signed off in full (runs 32 and `make release`).
+and ECO databases signed off in full (run 32 and `make release`).
 
 The current commit's RTL mends four faults of release 1.1. Each is shown
 by a run of the directed testbench that fails on release 1.1's RTL and
@@ -84,46 +84,39 @@ passes now:
 | STATUS[4] missed an end-of-pass command held in the tiler link's input register or queue | The command counts from the cycle after its tiler handshake | `end_of_pass_in_link` |
 | A snapshot cut by a short core reset completed with the capture from before the reset | The core's reset flag blocks the load and has a load already made taken again (section 6.10) | `snapshot_cut_by_reset` |
 
-Run 34 laid the mended RTL out from an empty `build/`. Its frozen
-database has SIGNOFF PASS (28 checks) and passes the release bars
-(`SIGNOFF PASS sakai_pbm: 29 passed`). The write-queue ECO on it did not complete:
+Run 34 laid the mended RTL out from an empty `build/`, and its frozen
+database has SIGNOFF PASS (28 checks). Run 35 took the write-queue ECO
+on it. The ECO stage now routes the block globally in full before its
+repair on the global route, since on run 34's database the incremental
+route left a net of the patch reaching one of its three pins and the
+repair stopped there (RSZ-0074). The ECO database has SIGNOFF PASS (29
+checks) once its frozen-placement exceptions list this patch's 101
+removed cells. `check_views.py` passes on the views of both databases.
 
-- The ECO stage stopped in its repair on the global route with RSZ-0074,
-  on a net of the patch whose incremental route reached one of its three
-  pins. Routing the new cells' nets again let the repair pass, but the
-  stage then stopped with EST-0104 at the end of the repair's own
-  incremental route, and two other placements of that reroute did the
-  same (run 34's record, section 3), and `make signoff` ended with exit
-  status 2. The stage now routes the block globally in full before that
-  repair, and so passed the repair on the same database (new paths +45.9
-  ps of setup at SS). Its detailed route of the whole block was still
-  converging (116 violations in its tenth pass) when this commit was
-  made, so the ECO database, its sign-off and the views of this layout
-  are not yet built.
-
-Two of the plan's targets are also not met on run 34's frozen database
+Two of the plan's targets are not met on either database
 (`check-clock-trees` fails):
 
-- `clk` skew at SS is 67.0 ps against 60 ps. The 64 flops of one gated
-  slot of the line path (`u_line_path.u_lane3.g_slot[9]`) arrive from
-  284.9 ps and the latest slot from 351.9 ps. The tree builder balances
-  the slots' gated branches coarsely, and the timing ECO's leaf swaps
-  act on late leaves only. Sign-off's own clock checks pass. Run 32's
-  placement with the same flow held the skew to 54.7 ps.
+- `clk` skew at SS is 67.0 ps (frozen) and 66.4 ps (ECO) against 60 ps.
+  The 64 flops of the gated slot `u_line_path.u_lane3.g_slot[9]` arrive
+  from 284.9 ps, and those of `u_line_path.u_lane2.g_slot[0]` up to
+  351.9 ps. The routed swaps had already taken every leaf buffer of the
+  late slot to SLVT and did not go further up its branch. Sign-off's own
+  clock checks pass. Run 36 takes this up.
 - Setup after the clock trees is -43.0 ps at SS (TNS -63.8 ps). The
-  global route's repair took it to -10.4 ps and the timing ECO to +2.9 ps.
+  stage's setup repair ended at +4.4 ps, and its hold repair, which is
+  allowed to cost setup, and the legalization after it left -43.0 ps
+  (`logs/4_cts.log` of run 34). The global route's repair took it to
+  -10.4 ps and the timing ECO to +2.9 ps.
 
-Passed in run 34 on the frozen database: `signoff run
-signoff/sakai_pbm.toml` (SIGNOFF PASS, 28 checks), `check-targets` (12 of
-12), `scan-shift` (15,459 flops in 8 chains) and `four-state`. The main
-bench, the directed bench (`make bench-directed`, five runs), coverage
-and mutants pass on the current commit, and the directed runs also pass
-on the write-queue patch's RTL.
+Passed in run 34 on the frozen database: `check-targets` (12 of 12),
+`scan-shift` (15,459 flops in 8 chains) and `four-state`, and in run 35
+`scan-shift` on the ECO database. The main bench, the directed bench
+(`make bench-directed`, five runs), coverage and mutants pass on the
+current commit, and the directed runs also pass on the write-queue
+patch's RTL.
 
 Open:
 
-- The write-queue ECO on run 34's database, its sign-off, the views of
-  both databases and a release of the mended RTL.
 - The two targets above.
 - Sign-off's `lock` check holds the main testbench equal to a fixed
   copy, so the runs of the mends stand in a second testbench,
@@ -145,9 +138,15 @@ Open:
   legalization leaves cells in other orientations from run to run, so a
   rebuild may end on another database, and which one cannot be told
   beforehand.
-- In release 1.1 the ECO routes the whole block again from its guides,
-  so the port slack moves, by up to -25.1 ps on `m_axi_awvalid` setup in
-  `func` at SS (integration notes, section 9).
+- The ECO routes the whole block again, globally and in detail, so the
+  port slack moves, by up to -14.5 ps on `rnd_head_rsp_addr[14]` setup
+  in `func` at SS (integration notes, section 9). The estimate on its
+  full global route warns of missing routes to some pins (EST-0350), so
+  its repair there reads those nets without wires (run 35's record).
+- The ECO's frozen-placement exceptions (`signoff/sakai_pbm_eco_removed.toml`)
+  are generated from one frozen database by `make eco-except` and
+  committed. A rebuild that ends on another database needs them written
+  again.
 - The ECO's new cells do not stand in the area that the floorplan
   reserved beside the free path. Three attempts that held them there
   missed setup at SS after the route (runs 20, 23 and 25, below); the
@@ -243,9 +242,9 @@ On the patched copy the bench, coverage and mutants checks of
 `write_queue` run. The mutants check catches 28 of 30 overall and 19 of 20
 in control logic, with the same three survivors as the frozen design,
 after a phase that holds a free behind each of the 16 queue slots in turn
-caught a slot compare stuck at 0. Its netlist patch adds 519 cells and
-removes 106, which `signoff/sakai_pbm_eco_removed.toml` lists as
-exceptions to the frozen placement.
+caught a slot compare stuck at 0. On run 34's database its netlist patch
+adds 510 cells and removes 101, which `signoff/sakai_pbm_eco_removed.toml`
+lists as exceptions to the frozen placement.
 
 Three attempts held the new cells in the kept area beside the free path
 and missed setup at SS after the route: run 20 did not route, run 23
@@ -259,8 +258,8 @@ again on the global route's parasitics, and after the route swaps cells
 on failing paths or near the slew limit, and late clock leaf buffers, to
 SLVT in place. Run 27's route of the whole block took `clk` skew to
 60.2 ps against 60 ps through one balance leaf of five registers; the
-leaf swap of commit ed4d6cb brings it to 52.1 ps. In run 30 the stage
-adds 754 cells, moves none, routes with 0 violations and signs off (table
+leaf swap of commit ed4d6cb brings it to 52.1 ps. In run 35 the stage
+adds 763 cells, moves none, routes with 0 violations and signs off (table
 above).
 
 The synthesized netlist has about 66,000 cells against the plan's estimate
