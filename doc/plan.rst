@@ -903,12 +903,17 @@ The timing ECO and the write-queue ECO both route the whole block again
 from its guides, and that route moves clock wires too: run 27's route of
 the write-queue ECO took one balance leaf of five registers 8 ps past the
 rest and ``clk`` skew at SS from 56.0 to 60.2 ps. The last session of each
-routed stage therefore reads the extraction and gives each leaf buffer
-whose registers arrive more than 55 ps after the earliest register its
-SLVT twin, which has the same outline and pins, so that no wire changes,
-until the spread is within 55 ps or no late leaf has an LVT buffer left.
-Where a corner's setup or hold slack then falls below zero, every such
-swap is undone. The same session gives the drivers of pins over 304 ps
+routed stage therefore reads the extraction and, for each register that
+arrives more than 55 ps after the earliest register, gives the nearest LVT
+cell on its clock path whose registers all arrive that late its SLVT twin.
+The twin has the same outline and pins, so no wire changes. That cell is
+the leaf buffer first, and once the leaf is SLVT, a buffer above it or the
+clock gate of a late gated branch. Run 34's timing ECO left the 64
+registers of one gated slot (``u_line_path.u_lane2.g_slot[0]``) 7 ps past
+the goal with all their leaf buffers SLVT, and ``clk`` skew at SS at
+67.0 ps. The swaps repeat until the spread is within 55 ps or no such
+cell is left. Where a corner's setup or hold slack then falls below zero,
+every such swap is undone. The same session gives the drivers of pins over 304 ps
 (5% under the slew limit) their SLVT twins, since run 26's route left two
 clock-gate enables at 338 ps.
 

@@ -127,7 +127,7 @@ $(ECO_FLOW_DIR)/$(ECO_STAGE)_global_route.odb: $(ECO_INPUTS)
 
 # The route session writes the routed views, and a last session on its
 # extraction swaps new cells, then signed-off ones, on failing paths or
-# near the slew limit, and late clk leaf buffers, to their SLVT twins,
+# near the slew limit, and the late clk tree cells, to their SLVT twins,
 # which changes no wire, and writes the database, DEF and netlist again.
 $(ECO_FLOW_DIR)/$(ECO_STAGE).odb: $(ECO_FLOW_DIR)/$(ECO_STAGE)_global_route.odb flow/eco_change.tcl flow/eco_route.tcl \
                                   flow/routed_swaps.tcl \

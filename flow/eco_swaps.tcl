@@ -8,7 +8,7 @@
 # against the 320 ps limit (runs 21 and 24: 288.6 ps). This session reads
 # the routed database and its extraction, swaps drivers of pins near the
 # slew limit and cells on failing setup paths to their SLVT twins, gives
-# back hold where a swap took it, and swaps late clk leaf buffers where
+# back hold where a swap took it, and swaps late clk tree cells where
 # the skew has moved past its goal (routed_swaps.tcl). No wire changes,
 # so the extraction stands, and the database, DEF and netlist are written
 # again only when a master changed.

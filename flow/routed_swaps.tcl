@@ -156,12 +156,70 @@ proc clock_skew {clock} {
     return [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]
 }
 
+# Input pin of a clock tree cell on the clock's path: the gate's clock
+# pin, or a buffer's or inverter's only input.
+proc clock_input_pin {cell} {
+    set name [get_property [get_lib_cells -of_objects $cell] name]
+    if {[string match ICG* $name]} {
+        return [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+    return [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+proc clock_driver_cell {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    return [get_cells -of_objects $driver]
+}
+
+proc is_clock_tree_cell {cell} {
+    return [regexp {^(BUF|INV|HB|ICG)} [get_property [get_lib_cells -of_objects $cell] name]]
+}
+
+# 1 when every register clock pin below cell arrives later than limit_ps,
+# and no macro or other pin hangs below it. Results are kept in the
+# dictionary named by cache_name.
+proc clock_fanout_late {cell limit_ps cache_name} {
+    upvar 1 $cache_name cache
+    set name [get_full_name $cell]
+    if {[dict exists $cache $name]} {
+        return [dict get $cache $name]
+    }
+    set late 1
+    # A tree cell whose output drives no net adds no register.
+    set sinks {}
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {$net ne "" && $net ne "NULL"} {
+        set sinks [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    foreach sink $sinks {
+        set sink_cell [get_cells -of_objects $sink]
+        if {[is_clock_tree_cell $sink_cell] && [get_full_name [clock_input_pin $sink_cell]] eq [get_full_name $sink]} {
+            set late [clock_fanout_late $sink_cell $limit_ps cache]
+        } elseif {[get_property $sink is_clock] && ![get_property [get_lib_cells -of_objects $sink_cell] is_memory]} {
+            set arrival [get_property $sink arrival_max_rise]
+            set late [expr {$arrival ne "" && $arrival ne "INF" && $arrival > $limit_ps}]
+        } else {
+            set late 0
+        }
+        if {!$late} {
+            break
+        }
+    }
+    dict set cache $name $late
+    return $late
+}
+
 # The route from guides can move a leaf's wires enough to take its
-# registers past the tree's skew target. Each leaf buffer whose registers
-# arrive more than goal_ps after the earliest register takes its SLVT
-# twin, which is faster at the same outline, until the spread is within
-# goal_ps or no late leaf has an LVT buffer left. Returns the swapped
-# instances.
+# registers past the tree's skew target. For each register that arrives
+# more than goal_ps after the earliest register, the nearest LVT cell on
+# its clock path whose whole fan-out is that late takes its SLVT twin,
+# which is faster at the same outline: the leaf buffer first, and above
+# it the buffers and the clock gate of a late gated branch. Rounds repeat
+# until the spread is within goal_ps or no such cell is left. Returns the
+# swapped instances.
 proc clock_leaf_swaps {clock goal_ps} {
     set swapped {}
     for {set round 0} {$round < 8} {incr round} {
@@ -170,28 +228,30 @@ proc clock_leaf_swaps {clock goal_ps} {
         if {[lindex $rows end 0] - $earliest <= $goal_ps} {
             break
         }
-        set leaves {}
+        set limit [expr {$earliest + $goal_ps}]
+        set late_cache {}
+        set cells {}
         foreach row $rows {
             lassign $row arrival pin inst
-            if {$arrival - $earliest > $goal_ps} {
-                dict set leaves $inst 1
-            }
-        }
-        set count 0
-        foreach inst [dict keys $leaves] {
-            set master [$inst getMaster]
-            if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            if {$arrival <= $limit} {
                 continue
             }
-            set twin [slvt_twin [$master getName]]
-            if {$twin ne "NULL"} {
-                $inst swapMaster $twin
-                lappend swapped $inst
-                incr count
+            set cell [clock_driver_cell $pin]
+            while {$cell ne "" && [is_clock_tree_cell $cell] && [clock_fanout_late $cell $limit late_cache]} {
+                set master_name [get_property [get_lib_cells -of_objects $cell] name]
+                if {[slvt_twin $master_name] ne "NULL"} {
+                    dict set cells [get_full_name $cell] [sta::sta_to_db_inst $cell]
+                    break
+                }
+                set cell [clock_driver_cell [clock_input_pin $cell]]
             }
         }
-        if {$count == 0} {
+        if {[dict size $cells] == 0} {
             break
+        }
+        dict for {name inst} $cells {
+            $inst swapMaster [slvt_twin [[$inst getMaster] getName]]
+            lappend swapped $inst
         }
     }
     return $swapped
@@ -267,12 +327,12 @@ proc routed_swaps {block clock allowed_sets slew_limit_ps skew_goal_ps report_fi
     }
     puts $report [format "%-44s %10d" "swaps undone for hold" $restored]
     puts $report [format "%-44s %10d" "pins over [format %.0f $slew_limit_ps] ps after the swaps" $slew_left]
-    puts $report [format "%-44s %10d" "$clock leaf buffers swapped to SLVT" [expr {$stand ? [llength $leaves] : 0}]]
-    puts $report [format "%-44s %10s" "$clock leaf swaps undone for slack" [expr {$stand ? 0 : [llength $leaves]}]]
+    puts $report [format "%-44s %10d" "$clock tree cells swapped to SLVT" [expr {$stand ? [llength $leaves] : 0}]]
+    puts $report [format "%-44s %10s" "$clock tree swaps undone for slack" [expr {$stand ? 0 : [llength $leaves]}]]
     puts $report [format "%-44s %10.1f" "$clock skew at SS before (ps)" $skew_before]
     puts $report [format "%-44s %10.1f" "$clock skew at SS after (ps)" $skew_after]
     foreach inst $leaves {
-        puts $report "leaf [$inst getName] [[$inst getMaster] getName]"
+        puts $report "tree [$inst getName] [[$inst getMaster] getName]"
     }
     close $report
     return [expr {[dict size $swapped] + ($stand ? [llength $leaves] : 0)}]
