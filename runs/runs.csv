@@ -40,3 +40,5 @@ run,record,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 34,34_clean_signoff.rst,make signoff from a clean checkout of 9a35ff0 (mended RTL) on an empty build/ (frozen part 2 h 21 min); hold cells 2035; SIGNOFF PASS (28 checks); check-clock-trees fails (clk skew 67.0 ps at SS against 60 ps),2.9,0.0,11.3,0,0,11741.7,75598
 34e,34_clean_signoff.rst,write-queue ECO on run 34's frozen database; stopped in the repair on the global route (RSZ-0074); three changes of the stage stopped with EST-0104 and were not kept; make signoff exit 2,,,,,,,
 35,35_write_queue_eco.rst,write-queue ECO on run 34's frozen database with the stage of 45b89fe (full global route before its repair); 763 cells added 101 removed 0 moved; routed 0 violations in 17 passes; SIGNOFF PASS sakai_pbm_eco (29 checks) after make eco-except; views checked; check-clock-trees fails (clk skew 66.4 ps at SS),9.8,0.0,11.5,0,0,11818.9,76260
+36,36_tree_swaps.rst,make signoff of f8b6645 (routed swaps up a late gated branch) from the timing ECO on run 34's stages; 15 clock cells swapped; clk skew 56.4 ps at SS; check-clock-trees passes; SIGNOFF PASS (28 checks); release bars pass (29),2.9,0.0,11.3,0,0,11741.7,75598
+36e,36_tree_swaps.rst,write-queue ECO on run 36's frozen database (763 cells added 101 removed 0 moved); routed 0 violations in 17 passes; clk skew 55.8 ps at SS; SIGNOFF PASS sakai_pbm_eco (29 checks) when run alone,9.8,0.0,11.5,0,0,11818.9,76260

@@ -10,7 +10,7 @@ sakai_pbm,exceptions,17
 sakai_pbm,hold_slack_ns,0.011306
 sakai_pbm,max_delays_ns,1.0667
 sakai_pbm,period_ns,1.0667
-sakai_pbm,power_mw,169.233
+sakai_pbm,power_mw,169.232
 sakai_pbm,setup_slack_ns,0.002895
 sakai_pbm,synth_cells,67312
 sakai_pbm,timed_endpoints,66943
@@ -26,7 +26,7 @@ sakai_pbm_eco,exceptions,17
 sakai_pbm_eco,hold_slack_ns,0.011472
 sakai_pbm_eco,max_delays_ns,1.0667
 sakai_pbm_eco,period_ns,1.0667
-sakai_pbm_eco,power_mw,169.275
+sakai_pbm_eco,power_mw,169.273
 sakai_pbm_eco,setup_slack_ns,0.009773
 sakai_pbm_eco,synth_cells,67574
 sakai_pbm_eco,timed_endpoints,66943

@@ -16,7 +16,7 @@ at 937.5 MHz (1,066.7 ps), with 22 SRAM macros.
 
 ![Routed layout](runs/sakai_pbm_routed.png)
 
-The picture is run 34's frozen database (the timing ECO's, `7_eco`),
+The picture is run 36's frozen database (the timing ECO's, `7_eco`),
 drawn by `flow/image.tcl`, with the mended RTL of the current commit on
 the floorplan and macros of the releases.
 
@@ -27,23 +27,24 @@ run that covers each, and `doc/protocol_models.rst` the two Murphi models.
 
 ## Targets and measured results
 
-The figures of the current commit come from two runs. Run 34
-(`runs/34_clean_signoff.rst`) is one `make signoff` on a fresh clone of
-commit 9a35ff0, which holds the mended RTL, with `build/` linked to an
-empty folder. It rebuilt the frozen database from the RTL to GDS and
-signed it off. Run 35 (`runs/35_write_queue_eco.rst`) took the
-write-queue ECO on that database in the same checkout, with the ECO
-stage of commit 45b89fe, signed the ECO database off and built the views
-of both. The commits after 9a35ff0 change no input of the frozen stages.
+The figures of the current commit come from run 36
+(`runs/36_tree_swaps.rst`). Run 34 (`runs/34_clean_signoff.rst`) was one
+`make signoff` on a fresh clone of commit 9a35ff0, which holds the
+mended RTL, with `build/` linked to an empty folder. Run 36 is `make
+signoff` on a fresh clone of commit f8b6645, whose flow equals the
+current commit's, with run 34's stages up to `6_final` copied in, so
+that it rebuilt the timing ECO, signed the frozen database off, took the
+write-queue ECO on it, signed that off and built the views of both. The
+commits after 9a35ff0 change no input of the stages up to `6_final`.
 Release 1.1's frozen figures stand beside them. Each figure is the
 sign-off run's unless the row names another source.
 
-| Target | Specification | Frozen, run 34 | ECO, run 35 | Frozen, release 1.1 (run 32) |
+| Target | Specification | Frozen, run 36 | ECO, run 36 | Frozen, release 1.1 (run 32) |
 |---|---|---|---|---|
-| Setup and hold after the clock trees, SS and FF | no negative slack | **not met**: setup -43.0 ps (SS, TNS -63.8 ps), hold +19.5 ps (SS) and +9.0 ps (FF); the global route's repair took setup to -10.4 ps | new paths +45.9 ps at SS on the global route after its repair; the block -4.7 ps (SS) after the route and +9.8 ps after its swaps, hold +25.2 ps (SS) and +11.5 ps (FF) | setup +8.3 ps (SS), hold +25.8 ps (SS) and +8.9 ps (FF) |
+| Setup and hold after the clock trees, SS and FF | no negative slack | **not met**: setup -43.0 ps (SS, TNS -63.8 ps), hold +19.5 ps (SS) and +9.0 ps (FF), in run 34's stage, which run 36 reuses; the global route's repair took setup to -10.4 ps | new paths +45.9 ps at SS on the global route after its repair; the block -4.7 ps (SS) after the route and +9.8 ps after its swaps, hold +25.2 ps (SS) and +11.5 ps (FF) | setup +8.3 ps (SS), hold +25.8 ps (SS) and +8.9 ps (FF) |
 | Global route overflow | none before detailed routing | 0 | 0 | 0 |
 | Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block, 17 passes) | 0 |
-| Setup, extracted parasitics | no negative slack | func +2.9 ps at SS, +150.4 ps at TT, +205.8 ps at FF; shift +596.7, +731.1 and +806.0 ps; TNS 0 | func +9.8 ps at SS, +148.0 ps at TT, +205.0 ps at FF; shift +593.7, +728.7 and +803.5 ps; TNS 0 | func +14.4, +143.3 and +197.2 ps; shift +796.4, +880.3 and +924.0 ps |
+| Setup, extracted parasitics | no negative slack | func +2.9 ps at SS, +150.7 ps at TT, +205.8 ps at FF; shift +596.7, +731.1 and +806.0 ps; TNS 0 | func +9.8 ps at SS, +149.2 ps at TT, +203.6 ps at FF; shift +593.7, +728.7 and +803.5 ps; TNS 0 | func +14.4, +143.3 and +197.2 ps; shift +796.4, +880.3 and +924.0 ps |
 | Hold, extracted parasitics | no negative slack | +24.6 ps at SS, +21.0 ps at TT, +11.3 ps at FF (func and shift); TNS 0 | +25.2 ps at SS, +21.1 ps at TT, +11.5 ps at FF; TNS 0 | +13.4, +15.5 and +10.4 ps |
 | Slew and capacitance | within Liberty's limits | no pin over (worst slew 282.1 ps against 320 ps at SS; capacitance 19.62 fF against 23.04 fF) | no pin over (worst slew 291.6 ps at SS; capacitance 19.83 fF) | no pin over (292.1 ps; 21.02 fF) |
 | Standard cells | about 48,000 (limit 96,000) | 67,312 synthesized, 75,598 placed | 67,574 synthesized from the patched RTL, 76,260 placed (763 added, 101 removed) | 67,092 synthesized, 75,518 placed |
@@ -53,8 +54,8 @@ sign-off run's unless the row names another source.
 | SLVT share | at most 25% | 11.5% of synthesized cells, 10.9% of placed cells at placement | not measured | 11.3% and 10.8% |
 | Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.48% at the floorplan and 60.15% after the timing ECO (measured) | 60.36% after the ECO (outline frozen) | 56.44% at the floorplan, 60.14% after the timing ECO |
 | Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same (frozen) | the same |
-| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | **not met at SS**: clk skew 67.0 ps (SS) and 52.2 ps (FF), insertion 284.9 to 351.9 ps (SS) and 170.3 to 222.5 ps (FF); apb_pclk 12.8 and 14.0 ps, insertion up to 100.5 ps (SS) and 63.1 ps (FF) (`check-clock-trees`) | **not met at SS**: clk skew 66.4 ps (SS) and 51.3 ps (FF), insertion 286.4 to 352.8 ps (SS) and 170.5 to 221.8 ps (FF); apb_pclk 12.3 and 13.5 ps (`check-clock-trees`) | clk skew 54.7 ps (SS) and 50.6 ps (FF), insertion 312.6 to 367.3 ps (SS) |
-| Port register arrival | within 5% of the period or 30 ps of the mean | 20.1 ps at SS, 24.0 ps at FF (limit 53.3 ps) | 20.5 ps at SS, 23.1 ps at FF | 21.1 ps at SS |
+| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 56.4 ps (SS) and 52.2 ps (FF), insertion 284.9 to 341.3 ps (SS) and 170.3 to 222.5 ps (FF); apb_pclk 12.8 and 14.0 ps, insertion up to 100.5 ps (SS) and 63.1 ps (FF) (`check-clock-trees`) | clk skew 55.8 ps (SS) and 51.5 ps (FF), insertion 286.4 to 342.2 ps (SS) and 170.5 to 222.0 ps (FF); apb_pclk 12.3 and 13.5 ps (`check-clock-trees`) | clk skew 54.7 ps (SS) and 50.6 ps (FF), insertion 312.6 to 367.3 ps (SS) |
+| Port register arrival | within 5% of the period or 30 ps of the mean | 24.8 ps at SS, 25.4 ps at FF (limit 53.3 ps) | 24.1 ps at SS, 25.0 ps at FF | 21.1 ps at SS |
 | Hold buffers on macro inputs | recorded | 185 of 685 after the clock trees | no change | 37 of 469 |
 | Static IR drop per rail | 2% | 1.110% on VDD, 1.374% on VSS (estimate: abstract macros) | 1.099% and 1.374% (estimate) | 1.031% and 1.373% |
 | Power, workload | recorded | 169.2 mW at TT, 146.9 mW of it in the macros (estimate) | 169.3 mW (estimate) | 169.1 mW, 146.9 mW in the macros |
@@ -65,13 +66,16 @@ sign-off run's unless the row names another source.
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL | the same |
 | ECO added cells | under 1,000 |  | 763 (510 from the netlist patch, 253 from its repairs), 101 removed, 0 moved by sign-off's frozen check | |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
-| Release bars (`signoff run --release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` (run 34, 23:11 to 23:28) | not run (run 35's record, section 4) | `SIGNOFF PASS sakai_pbm: 29 passed` |
-| `make signoff` wall time | | 2 h 31 min 43 s (run 34) to the ECO stage's stop, exit status 2; the frozen part 2 h 21 min 30 s | the ECO stage 1 h 20 min (23:44 to 01:04), its sign-off 19 min, the views 9 min (run 35) | |
+| Release bars (`signoff run --release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` (run 36, 04:44 to 05:02) | `SIGNOFF PASS sakai_pbm_eco: 30 passed` (run 36, 05:34 to 05:48) | `SIGNOFF PASS sakai_pbm: 29 passed` |
+| `make signoff` wall time | | 2 h 21 min 30 s for run 34's frozen part from an empty `build/`; run 36 from the timing ECO 1 h 9 min | the ECO stage 1 h 8 min (03:38 to 04:46), its sign-off 19 min when run alone, the views 7 min (run 36) | |
 
 ## Status
 
-**Release 1.1** (tag `v1.1`) is still the last release, with its frozen
-and ECO databases signed off in full (run 32 and `make release`).
+**Release 1.2** (tag `v1.2`) is the mended RTL laid out in run 36,
+with its frozen and ECO databases signed off and their release bars
+passed (`signoff run --release` on each, table above), and the views of
+both built and checked. Release 1.1 (tag `v1.1`) holds the RTL before
+the mends.
 
 The current commit's RTL mends four faults of release 1.1. Each is shown
 by a run of the directed testbench that fails on release 1.1's RTL and
@@ -84,40 +88,47 @@ passes now:
 | STATUS[4] missed an end-of-pass command held in the tiler link's input register or queue | The command counts from the cycle after its tiler handshake | `end_of_pass_in_link` |
 | A snapshot cut by a short core reset completed with the capture from before the reset | The core's reset flag blocks the load and has a load already made taken again (section 6.10) | `snapshot_cut_by_reset` |
 
-Run 34 laid the mended RTL out from an empty `build/`, and its frozen
-database has SIGNOFF PASS (28 checks). Run 35 took the write-queue ECO
-on it. The ECO stage now routes the block globally in full before its
-repair on the global route, since on run 34's database the incremental
-route left a net of the patch reaching one of its three pins and the
-repair stopped there (RSZ-0074). The ECO database has SIGNOFF PASS (29
-checks) once its frozen-placement exceptions list this patch's 101
-removed cells. `check_views.py` passes on the views of both databases.
+Run 34 laid the mended RTL out from an empty `build/`. Run 35 took the
+write-queue ECO on its frozen database. The ECO stage now routes the
+block globally in full before its repair on the global route, since on
+run 34's database the incremental route left a net of the patch reaching
+one of its three pins and the repair stopped there (RSZ-0074). Both
+databases signed off, but `clk` skew at SS was 67.0 and 66.4 ps against
+the plan's 60 ps. The 64 flops of the gated slot
+`u_line_path.u_lane2.g_slot[0]` arrived up to 351.9 ps with every leaf
+buffer already SLVT, while the rest lay within about 49 ps.
 
-Two of the plan's targets are not met on either database
-(`check-clock-trees` fails):
+The routed swaps now go up a late gated branch: a late register takes
+the nearest LVT cell on its clock path whose registers are all late, the
+branch's buffers and clock gate once its leaves are SLVT (block
+specification, section 11). Run 36 built the timing ECO again with that
+change on run 34's route. The frozen database differs from run 34's in
+two cells' threshold flavour only, and `clk` skew at SS is 56.4 ps
+(frozen) and 55.8 ps (ECO). Both databases have SIGNOFF PASS, every
+project check passes on both, and `check_views.py` passes on the views
+of both.
 
-- `clk` skew at SS is 67.0 ps (frozen) and 66.4 ps (ECO) against 60 ps.
-  The 64 flops of the gated slot `u_line_path.u_lane3.g_slot[9]` arrive
-  from 284.9 ps, and those of `u_line_path.u_lane2.g_slot[0]` up to
-  351.9 ps. The routed swaps had already taken every leaf buffer of the
-  late slot to SLVT and did not go further up its branch. Sign-off's own
-  clock checks pass. Run 36 takes this up.
-- Setup after the clock trees is -43.0 ps at SS (TNS -63.8 ps). The
-  stage's setup repair ended at +4.4 ps, and its hold repair, which is
-  allowed to cost setup, and the legalization after it left -43.0 ps
-  (`logs/4_cts.log` of run 34). The global route's repair took it to
-  -10.4 ps and the timing ECO to +2.9 ps.
+One of the plan's targets is not met: setup after the clock trees is
+-43.0 ps at SS (TNS -63.8 ps), in run 34's clock-tree stage. The stage's
+setup repair ended at +4.4 ps, and its hold repair, which is allowed to
+cost setup, and the legalization after it left -43.0 ps (`logs/4_cts.log`
+of run 34). The global route's repair took it to -10.4 ps and the timing
+ECO to +2.9 ps.
 
-Passed in run 34 on the frozen database: `check-targets` (12 of 12),
-`scan-shift` (15,459 flops in 8 chains) and `four-state`, and in run 35
-`scan-shift` on the ECO database. The main bench, the directed bench
+Passed in run 36 on the frozen database: `check-targets` (12 of 12),
+`check-clock-trees`, `scan-shift` (15,459 flops in 8 chains) and
+`four-state`, and on the ECO database `check-clock-trees` and
+`scan-shift`. The main bench, the directed bench
 (`make bench-directed`, five runs), coverage and mutants pass on the
 current commit, and the directed runs also pass on the write-queue
 patch's RTL.
 
 Open:
 
-- The two targets above.
+- The setup target after the clock trees, above.
+- `make signoff` has not yet run from an empty `build/` with the current
+  flow. Run 36 reused run 34's stages up to `6_final`, whose inputs are
+  unchanged.
 - Sign-off's `lock` check holds the main testbench equal to a fixed
   copy, so the runs of the mends stand in a second testbench,
   `tb/sakai_pbm_directed_tb.sv`. `make test` runs it (`make
@@ -139,10 +150,12 @@ Open:
   rebuild may end on another database, and which one cannot be told
   beforehand.
 - The ECO routes the whole block again, globally and in detail, so the
-  port slack moves, by up to -14.5 ps on `rnd_head_rsp_addr[14]` setup
+  port slack moves, by up to -16.1 ps on `rnd_head_rsp_addr[14]` setup
   in `func` at SS (integration notes, section 9). The estimate on its
   full global route warns of missing routes to some pins (EST-0350), so
   its repair there reads those nets without wires (run 35's record).
+- The wider clock swaps moved the port registers' clock arrival: 24.8 ps
+  from the mean at SS against run 34's 20.1 ps (limit 53.3 ps).
 - The ECO's frozen-placement exceptions (`signoff/sakai_pbm_eco_removed.toml`)
   are generated from one frozen database by `make eco-except` and
   committed. A rebuild that ends on another database needs them written
@@ -255,10 +268,10 @@ to 95 um from the kept area, so the check's wires ran up to 119 um. The
 stage now places the new cells among the cells that they connect to,
 takes each reset-tree input from the nearest leaf, repairs the new logic
 again on the global route's parasitics, and after the route swaps cells
-on failing paths or near the slew limit, and late clock leaf buffers, to
+on failing paths or near the slew limit, and late clock tree cells, to
 SLVT in place. Run 27's route of the whole block took `clk` skew to
 60.2 ps against 60 ps through one balance leaf of five registers; the
-leaf swap of commit ed4d6cb brings it to 52.1 ps. In run 35 the stage
+leaf swap of commit ed4d6cb brings it to 52.1 ps. In run 36 the stage
 adds 763 cells, moves none, routes with 0 violations and signs off (table
 above).
 
