@@ -60,6 +60,7 @@ module pbm_config_sync
   logic snapshot_redo;
   logic snapshot_reset;
   logic snapshot_reset_apb;
+  logic snapshot_reset_echo;
 
   pbm_sync u_commit_ack_sync (
     .clk      (pclk),
@@ -103,13 +104,19 @@ module pbm_config_sync
     end
   end
 
+  // The reset flag is returned to the core only once every acknowledge
+  // sent before the reset has left the APB side's stages, and the core
+  // takes no capture until the returned flag has fallen again.
   always_ff @(posedge pclk) begin
     if (prst) begin
-      snapshot_ack_late <= 1'b0;
-      snapshot_ack_seen <= 1'b0;
+      snapshot_ack_late   <= 1'b0;
+      snapshot_ack_seen   <= 1'b0;
+      snapshot_reset_echo <= 1'b0;
     end else begin
-      snapshot_ack_late <= snapshot_ack_apb;
-      snapshot_ack_seen <= snapshot_ack_late;
+      snapshot_ack_late   <= snapshot_ack_apb;
+      snapshot_ack_seen   <= snapshot_ack_late;
+      snapshot_reset_echo <= snapshot_reset_apb
+                           & (snapshot_reset_echo | ~(snapshot_ack_apb | snapshot_ack_late | snapshot_ack_seen));
     end
   end
 
@@ -242,12 +249,13 @@ module pbm_config_sync
   // A four-phase handshake. The core takes a capture only while it sees
   // the APB side's acknowledge low, so the holding registers never change
   // while the APB side may load them. A core reset drops the acknowledge
-  // and raises snapshot_reset, which stays up until the APB side's
-  // acknowledge is seen low, so an acknowledge sent before the reset loads
-  // nothing once the flag has reached the APB side, and a request still
-  // raised is captured again after the reset.
+  // and raises snapshot_reset, which stays up until the APB side returns
+  // it. The APB side loads nothing while it sees the flag, so an
+  // acknowledge sent before the reset loads nothing, and a request still
+  // raised is captured again once the returned flag has fallen.
   logic snapshot_req_core;
   logic snapshot_ack_core;
+  logic snapshot_echo_core;
   logic snapshot_take;
 
   pbm_sync u_snapshot_req_sync (
@@ -266,7 +274,15 @@ module pbm_config_sync
     .data_out (snapshot_ack_core)
   );
 
-  assign snapshot_take = snapshot_req_core & ~snapshot_ack & ~snapshot_ack_core & ~apb_hold;
+  pbm_sync u_snapshot_echo_sync (
+    .clk      (clk),
+    .rst      (rst),
+    .data_in  (snapshot_reset_echo),
+    .data_out (snapshot_echo_core)
+  );
+
+  assign snapshot_take = snapshot_req_core & ~snapshot_ack & ~snapshot_ack_core
+                       & ~snapshot_reset & ~snapshot_echo_core & ~apb_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -278,7 +294,7 @@ module pbm_config_sync
       end else if (!snapshot_req_core) begin
         snapshot_ack <= 1'b0;
       end
-      if (!snapshot_ack_core) begin
+      if (snapshot_echo_core) begin
         snapshot_reset <= 1'b0;
       end
     end

@@ -190,6 +190,11 @@ module pbm_overflow
   logic [7:0]          sweep_seq1    [BANKS];
   logic                sweep_reach0  [BANKS];
   logic                sweep_reach1  [BANKS];
+  logic [BANKS-1:0]    sweep_rise;
+  logic [BANKS-1:0]    bank_later;
+  logic [BANKS-1:0]    bank_reserved;
+  logic [SLOTS-1:0]    slot_later;
+  logic                slot_free_one;
 
   logic [BANKS-1:0]    refused;
   logic [INDEX_W-1:0]  refused_index [BANKS];
@@ -208,6 +213,7 @@ module pbm_overflow
   logic [ENTRIES-1:0]  entry_closed_hit;
   logic [ENTRIES-1:0]  entry_busy;
   logic [ENTRIES-1:0]  entry_taken;
+  logic [ENTRIES-1:0]  entry_eligible;
   logic [UNITS_W-1:0]  entry_add [ENTRIES];
   logic [BANKS-1:0]    grow_in_table;
 
@@ -285,7 +291,8 @@ module pbm_overflow
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_key[e]  = entry_valid[e] & ~entry_busy[e] ? entry_units[e] : '0;
+      entry_eligible[e] = entry_valid[e] & ~entry_busy[e] & ~bank_reserved[entry_bank[e]];
+      entry_key[e]  = entry_eligible[e] ? entry_units[e] : '0;
       entry_size[e] = entry_valid[e] ? entry_units[e] : '0;
     end
     for (int q = 0; q < 4; q++) begin
@@ -385,15 +392,34 @@ module pbm_overflow
     end
   end
 
+  // Partial renders of a later pass wait for the current pass's notice,
+  // which may itself wait for memory that only a flush of this pass can
+  // free. Such renders may therefore never hold the last free slot, and a
+  // flush to a bank whose sweep has ended is a later pass's.
+  always_comb begin
+    slot_free_one = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_later[s] = (slot_state[s] == SLOT_WAIT || slot_state[s] == SLOT_READY) && slot_tag[s] != 2'd0;
+      if (slot_is_free == SLOTS'(1) << s) begin
+        slot_free_one = 1'b1;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_later[b]    = (sweep_count[b] != 2'd0) | sweep_rise[b];
+      bank_reserved[b] = slot_free_one & bank_later[b];
+    end
+  end
+
   // ------------------------------------------------------------------
   // Flush selection
   // ------------------------------------------------------------------
   // A flush goes to the largest table bin, else to a parked bin. A bank
   // may wait on a parked bin whose flush was refused while the table holds
-  // no eligible bin and no partial render is in flight to free memory. The
-  // lists that hold the memory are then all outside the table, so the bins
-  // are flushed in turn, bank by bank, one at a time. A bin that is not
-  // OPEN refuses, and the scan moves on.
+  // no eligible bin and no partial render of the current pass is in flight
+  // to free memory. The lists that hold the memory are then all outside the
+  // table, so the bins of the banks still in the current pass are flushed
+  // in turn, one at a time. A bin that is not OPEN refuses, and the scan
+  // moves on. It also passes over a bin that a slot already holds.
   logic               pick_allowed;
   logic               table_any;
   logic               pick_table;
@@ -401,6 +427,8 @@ module pbm_overflow
   logic [BANKS-1:0]   parked_refused;
   logic               pick_parked;
   logic [1:0]         parked_bank;
+  logic               scan_busy;
+  logic               scan_step;
   logic               pick_scan;
   logic               send;
   logic [1:0]         send_bank;
@@ -408,12 +436,12 @@ module pbm_overflow
 
   always_comb begin
     pick_allowed = level & slot_free_any & ~slot_send_any & ~table_settle;
-    table_any    = |(entry_valid & ~entry_busy);
-    pick_table   = pick_allowed & ((entry_valid & ~entry_busy & best_select) != '0);
+    table_any    = |entry_eligible;
+    pick_table   = pick_allowed & ((entry_eligible & best_select) != '0);
 
     for (int b = 0; b < BANKS; b++) begin
       parked_refused[b]   = refused[b] & (refused_index[b] == parked_index_q[b]);
-      parked_candidate[b] = parked_q[b] & ~parked_busy[b] & ~parked_refused[b];
+      parked_candidate[b] = parked_q[b] & ~parked_busy[b] & ~parked_refused[b] & ~bank_reserved[b];
     end
     pick_parked = pick_allowed & ~table_any & (|parked_candidate);
     parked_bank = '0;
@@ -423,7 +451,15 @@ module pbm_overflow
       end
     end
 
-    pick_scan = pick_allowed & (&slot_is_free) & ~table_any & ~(|parked_candidate) & (|(parked_q & parked_refused));
+    scan_busy = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state[s] != SLOT_FREE && slot_bank[s] == scan_bank && slot_index[s] == scan_index) begin
+        scan_busy = 1'b1;
+      end
+    end
+    scan_step = pick_allowed & (&(slot_is_free | slot_later)) & ~table_any & ~(|parked_candidate)
+              & (|(parked_q & parked_refused));
+    pick_scan = scan_step & ~scan_busy & ~bank_later[scan_bank];
 
     send       = pick_table | pick_parked | pick_scan;
     send_bank  = pick_table ? entry_bank[best_index]  : pick_parked ? parked_bank : scan_bank;
@@ -434,7 +470,7 @@ module pbm_overflow
     if (local_reset) begin
       scan_bank  <= '0;
       scan_index <= '0;
-    end else if (pick_scan) begin
+    end else if (scan_step) begin
       scan_bank  <= scan_bank + 2'd1;
       if (scan_bank == 2'd3) begin
         scan_index <= scan_index + 1'b1;
@@ -529,7 +565,6 @@ module pbm_overflow
   // current one goes out, so each bank keeps two finished sweeps. A bank
   // starts no sweep while it holds two finished sweeps without a notice
   // (notice_sent), so a third is never reported here.
-  logic [BANKS-1:0]   sweep_rise;
   logic [BANKS-1:0]   sweep_ready;
   logic               notice;
   logic               pr_load;
@@ -604,12 +639,17 @@ module pbm_overflow
   logic [1:0]       fire_tag;
   logic [7:0]       fire_base;
   logic [1:0]       fire_bank;
+  logic             send_cancel;
 
+  // A flush sent to the last free slot is withdrawn if its bank ends the
+  // sweep before the flush is taken, because it would then hold that slot
+  // for a later pass.
   always_comb begin
-    flush_fire = flush_valid & flush_ready;
-    fire_bank  = slot_bank[slot_send_index];
-    fire_base  = resp_count[fire_bank*8 +: 8];
-    fire_tag   = sweep_count[fire_bank] + 2'(sweep_rise[fire_bank]) - 2'(notice);
+    flush_fire  = flush_valid & flush_ready;
+    fire_bank   = slot_bank[slot_send_index];
+    fire_base   = resp_count[fire_bank*8 +: 8];
+    fire_tag    = sweep_count[fire_bank] + 2'(sweep_rise[fire_bank]) - 2'(notice);
+    send_cancel = slot_send_any & ~slot_free_any & bank_later[fire_bank] & ~(|flush_fire);
   end
 
   always_ff @(posedge clk) begin
@@ -617,6 +657,8 @@ module pbm_overflow
       flush_valid <= '0;
     end else if (send) begin
       flush_valid <= 4'b0001 << send_bank;
+    end else if (send_cancel) begin
+      flush_valid <= '0;
     end else begin
       flush_valid <= flush_valid & ~flush_ready;
     end
@@ -670,6 +712,8 @@ module pbm_overflow
           SLOT_SEND: begin
             if (|flush_fire) begin
               slot_state[s] <= SLOT_FLUSH;
+            end else if (send_cancel) begin
+              slot_state[s] <= SLOT_FREE;
             end
           end
           SLOT_FLUSH: begin
