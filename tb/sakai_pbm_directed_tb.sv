@@ -1908,6 +1908,286 @@ module sakai_pbm_directed_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Phase: snapshot written again after a short core reset
+  // ------------------------------------------------------------------
+
+  localparam real REWRITE_START_FIRST  = 12.0;
+  localparam real REWRITE_START_STEP   = 0.9;
+  localparam int  REWRITE_STARTS       = 11;
+  localparam real REWRITE_LENGTH_FIRST = 4.4;
+  localparam real REWRITE_LENGTH_STEP  = 0.46;
+  localparam int  REWRITE_LENGTHS      = 11;
+  localparam int  REWRITE_READ_PHASES  = 2;
+  localparam int  REWRITE_POLLS        = 100;
+  localparam int  REWRITE_QUIET_READS  = 8;
+
+  // The acknowledge of a capture taken after the write must cross to the
+  // APB side and fall again, through a two-flop synchronizer each time,
+  // before COMMIT[1] can fall. The two reads after the write are sampled
+  // sooner than that, so both must show the snapshot pending.
+  localparam int  REWRITE_PENDING_READS = 2;
+
+  realtime rewrite_reset_end;
+
+  // Accesses back to back, two apb_pclk cycles each. Each one starts at
+  // the apb_pclk edge that ended the one before, and psel stays high
+  // until the caller drops it.
+  task automatic apb_back_to_back(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                  output logic [31:0] read_data);
+    int waits;
+    psel_drive    = 1'b1;
+    penable_drive = 1'b0;
+    pwrite_drive  = write;
+    paddr_drive   = addr;
+    pwdata_drive  = data;
+    @(posedge apb_pclk);
+    penable_drive = 1'b1;
+    waits = 0;
+    do begin
+      @(posedge apb_pclk);
+      waits++;
+    end while (apb_pready !== 1'b1 && waits < 50);
+    if (waits >= 50) fail($sformatf("APB access to %h got no pready", addr));
+    if (apb_pslverr) fail($sformatf("APB access to %h answered with pslverr", addr));
+    read_data = apb_prdata;
+  endtask
+
+  // COMMIT polled from W, or from one apb_pclk cycle later with
+  // read_phase 1, SNAPSHOT written again at the first read of COMMIT[1] =
+  // 0, then COMMIT polled until that snapshot completes and for a few reads
+  // more. A read takes two cycles, so the two phases between them sample
+  // COMMIT[1] in every cycle.
+  task automatic rewrite_reads(input realtime write_edge, input int read_phase, output bit judged,
+                               output string failure, output string trace);
+    logic [31:0] value;
+    realtime     zero_read;
+    realtime     rewrite_edge;
+    realtime     fall_read;
+    int          polls;
+
+    judged  = 0;
+    failure = "";
+    trace   = "";
+    if (read_phase > 0) begin
+      psel_drive    = 1'b0;
+      penable_drive = 1'b0;
+      repeat (read_phase) @(posedge apb_pclk);
+    end
+
+    // First snapshot
+    polls = 0;
+    do begin
+      apb_back_to_back(1'b0, REG_COMMIT, 32'd0, value);
+      polls++;
+      trace = {trace, $sformatf(" %0.0f:%0d", $realtime - write_edge, value[1])};
+      if (value[1] && rewrite_reset_end > 0.0) judged = 1;
+    end while (value[1] && polls < REWRITE_POLLS);
+    if (value[1]) begin
+      failure = $sformatf("first snapshot still pending after %0d reads", polls);
+      return;
+    end
+    zero_read = $realtime;
+
+    // Written again at once
+    apb_back_to_back(1'b1, REG_SNAPSHOT, 32'h1, value);
+    rewrite_edge = $realtime;
+    trace = {trace, $sformatf(" %0.0f:write", rewrite_edge - write_edge)};
+
+    // Second snapshot
+    polls = 0;
+    do begin
+      apb_back_to_back(1'b0, REG_COMMIT, 32'd0, value);
+      polls++;
+      trace = {trace, $sformatf(" %0.0f:%0d", $realtime - write_edge, value[1])};
+      if (!value[1] && polls == 1) begin
+        failure = $sformatf("SNAPSHOT write completing at W + %0.1f ns, right after COMMIT[1] read 0 at W + %0.1f ns, was lost: COMMIT[1] reads 0 at the read right after it (W + %0.1f ns)",
+                            rewrite_edge - write_edge, zero_read - write_edge, $realtime - write_edge);
+        return;
+      end
+      if (!value[1] && polls <= REWRITE_PENDING_READS) begin
+        failure = $sformatf("SNAPSHOT write completing at W + %0.1f ns, right after COMMIT[1] read 0 at W + %0.1f ns, completed at read %0d after it (W + %0.1f ns), too soon for a capture of its own",
+                            rewrite_edge - write_edge, zero_read - write_edge, polls, $realtime - write_edge);
+        return;
+      end
+    end while (value[1] && polls < REWRITE_POLLS);
+    if (value[1]) begin
+      failure = $sformatf("snapshot written again at W + %0.1f ns still pending after %0d reads", rewrite_edge - write_edge, polls);
+      return;
+    end
+    fall_read = $realtime;
+
+    // No rise without a write
+    for (int i = 0; i < REWRITE_QUIET_READS; i++) begin
+      apb_back_to_back(1'b0, REG_COMMIT, 32'd0, value);
+      trace = {trace, $sformatf(" %0.0f:%0d", $realtime - write_edge, value[1])};
+      if (value[1]) begin
+        failure = $sformatf("COMMIT[1] reads 1 at W + %0.1f ns with no SNAPSHOT write since it read 0 at W + %0.1f ns",
+                            $realtime - write_edge, fall_read - write_edge);
+        return;
+      end
+    end
+  endtask
+
+  // One trial from a fresh commit, with a command error set in the core.
+  // A snapshot is written at apb_pclk edge W and rst_n is low from W +
+  // reset_start for reset_length, while COMMIT is read back to back. The
+  // trial is judged when COMMIT[1] still reads 1 after the reset has ended.
+  // The snapshot written again must then complete with a capture from
+  // after the reset, so STATUS[1] set, STATUS[2] clear and no error.
+  // The core is still initializing then, with every port held, so its
+  // captures after the reset all hold the same values. A lost write is
+  // therefore caught by the reads of COMMIT, not by the values.
+  task automatic rewrite_trial(input real reset_start, input real reset_length, input int read_phase,
+                               output bit judged, output string failure, output string trace);
+    logic [63:0] words [$];
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] errors;
+    logic [31:0] usage;
+    snapshot_t   now;
+    realtime     write_edge;
+    int          taken;
+    int          polls;
+    int          waited;
+
+    judged  = 0;
+    failure = "";
+    trace   = "";
+
+    // Fresh commit, errors clear
+    apb_write(REG_COMMIT, 32'h1);
+    polls = 0;
+    do begin
+      apb_read(REG_COMMIT, value);
+      polls++;
+    end while (value[0] && polls < 100);
+    waited = 0;
+    while (tiler_ready !== 1'b1 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    snapshot(now);
+    if (value[0] || now.status[2:0] != 3'b101 || now.errors != 0) begin
+      failure = $sformatf("before the trial, commit pending %0d, STATUS %h, ERRORS %h", value[0], now.status, now.errors);
+      return;
+    end
+
+    // Command error
+    words.push_back({6'd2, 58'd0});
+    directed_send(words, 1000, taken);
+    if (taken != 1) begin
+      failure = "word with an unknown command not taken";
+      return;
+    end
+
+    // Snapshot cut by the reset, then written again
+    @(posedge apb_pclk);
+    apb_back_to_back(1'b1, REG_SNAPSHOT, 32'h1, value);
+    write_edge        = $realtime;
+    rewrite_reset_end = 0.0;
+    fork
+      begin
+        real delay;
+        delay = off_clock_edge($realtime, reset_start);
+        #(delay);
+        rst_n = 1'b0;
+        drop_core_state();
+        delay = off_clock_edge($realtime, reset_length);
+        #(delay);
+        rst_n             = 1'b1;
+        rewrite_reset_end = $realtime;
+      end
+      rewrite_reads(write_edge, read_phase, judged, failure, trace);
+    join
+    psel_drive    = 1'b0;
+    penable_drive = 1'b0;
+    if (failure != "") return;
+
+    // Judged once COMMIT[1] has read 0
+    apb_read(REG_STATUS, status);
+    apb_read(REG_ERRORS, errors);
+    apb_read(REG_USAGE, usage);
+    trace = {trace, $sformatf(", then STATUS %h, ERRORS %h, USAGE %h", status, errors, usage)};
+    if (judged && (status[1] != 1'b1 || status[2] != 1'b0 || errors != 0))
+      failure = $sformatf("snapshot written again completed with STATUS %h, ERRORS %h and USAGE %h, a capture from before the reset",
+                          status, errors, usage);
+  endtask
+
+  // snapshot_reset_rewrite: a snapshot cut by a short core reset, with
+  // COMMIT read back to back and SNAPSHOT written again as soon as COMMIT[1]
+  // reads 0. The reset start and length are swept over a grid.
+  task automatic snapshot_reset_rewrite();
+    string     failure;
+    string     first_failure;
+    string     trace;
+    bit        judged;
+    int        trials;
+    int        judged_count;
+    int        failed_count;
+    real       reset_start;
+    real       reset_length;
+    real       first_start;
+    real       first_length;
+    int        first_phase;
+    realtime   first_edge;
+    longint    start;
+    snapshot_t now;
+
+    start = cycle;
+    extend_watchdog(REWRITE_READ_PHASES * REWRITE_STARTS * REWRITE_LENGTHS * 4000);
+    @(posedge clk);
+    first_edge = $realtime;
+    @(posedge clk);
+    clk_grid_ps   = picoseconds($realtime);
+    clk_period_ps = picoseconds($realtime - first_edge);
+
+    // Sweep
+    trials        = 0;
+    judged_count  = 0;
+    failed_count  = 0;
+    first_failure = "";
+    for (int phase = 0; phase < REWRITE_READ_PHASES; phase++) begin
+      for (int step = 0; step < REWRITE_STARTS; step++) begin
+        for (int stretch = 0; stretch < REWRITE_LENGTHS; stretch++) begin
+          reset_start  = REWRITE_START_FIRST + step * REWRITE_START_STEP;
+          reset_length = REWRITE_LENGTH_FIRST + stretch * REWRITE_LENGTH_STEP;
+          rewrite_trial(reset_start, reset_length, phase, judged, failure, trace);
+          trials++;
+          if (verbose)
+            $display("snapshot_reset_rewrite: reset from W + %0.2f ns for %0.2f ns, reads from W + %0d ns, %0s, COMMIT[1] reads%0s%0s",
+                     reset_start, reset_length, 10 * phase, judged ? "judged" : "not judged", trace,
+                     failure == "" ? "" : {", ", failure});
+          if (judged) judged_count++;
+          if (failure != "") begin
+            failed_count++;
+            if (first_failure == "") begin
+              first_failure = failure;
+              first_start   = reset_start;
+              first_length  = reset_length;
+              first_phase   = phase;
+            end
+          end
+        end
+      end
+    end
+    if (failed_count > 0)
+      fail($sformatf("snapshot_reset_rewrite: %0d of %0d trials failed, %0d of them judged, first with the reset from W + %0.2f ns for %0.2f ns and reads from W + %0d ns: %s",
+                     failed_count, trials, judged_count, first_start, first_length, 10 * first_phase, first_failure));
+    if (judged_count == 0) fail("snapshot_reset_rewrite: no trial had COMMIT[1] read 1 after its reset ended");
+
+    // Enabled again
+    commit(CTRL_ENABLE);
+    snapshot(now);
+    if (now.status[2:0] != 3'b101 || now.errors != 0)
+      fail($sformatf("after snapshot_reset_rewrite: STATUS %h, ERRORS %h", now.status, now.errors));
+    check_pool_returned("after snapshot_reset_rewrite");
+    $display("snapshot_reset_rewrite: %0d trials with the reset from W + %0.2f to W + %0.2f ns for %0.2f to %0.2f ns and reads from W or W + 10 ns, %0d judged, %0d cycles",
+             trials, REWRITE_START_FIRST, REWRITE_START_FIRST + (REWRITE_STARTS - 1) * REWRITE_START_STEP,
+             REWRITE_LENGTH_FIRST, REWRITE_LENGTH_FIRST + (REWRITE_LENGTHS - 1) * REWRITE_LENGTH_STEP, judged_count,
+             cycle - start);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -1923,6 +2203,7 @@ module sakai_pbm_directed_tb;
       "third_sweep_ahead":               third_sweep_ahead();
       "end_of_pass_in_link":             end_of_pass_in_link();
       "snapshot_cut_by_reset":           snapshot_cut_by_reset();
+      "snapshot_reset_rewrite":          snapshot_reset_rewrite();
       default:                           fail($sformatf("unknown run %s", test_name));
     endcase
 
