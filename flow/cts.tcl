@@ -76,6 +76,21 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 detailed_placement
+
+# ------------------------------------------------------------------
+# Setup repair after hold
+# ------------------------------------------------------------------
+
+# Hold buffers on endpoints that also miss setup, and their legalization,
+# cost setup at the slow corner, which is repaired here. Hold is repaired
+# once more without leave to cost setup. The margin covers the mirroring
+# after it, which cost 6.6 ps in run 37.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $setup_repair_tns_pct -setup_margin $cts_setup_margin_ps
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
 set_dont_use $hold_delay_cells
 optimize_mirroring
 check_placement -verbose
