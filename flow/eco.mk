@@ -102,12 +102,15 @@ $(ECO_FLOW_DIR)/8_1_patch.tcl: $(ECO_FLOW_DIR)/1_synth.v $(ECO_FLOW_DIR)/8_0_sta
 
 eco-patch: $(ECO_FLOW_DIR)/8_1_patch.tcl
 
-# The removed cells are exceptions to the frozen placement, written into
-# the ECO configuration's own include file, which is committed.
-ECO_EXCEPT := signoff/$(BLOCK)_eco_removed.toml
+# The removed cells are exceptions to the frozen placement. Their names
+# come from the frozen database that the patch is made on, so the include
+# file of the ECO configuration is written here from the patch report.
+ECO_EXCEPT := $(ECO_FLOW_DIR)/$(BLOCK)_eco_removed.toml
 
-eco-except: $(ECO_FLOW_DIR)/8_1_patch.tcl scripts/eco_except.py
-	$(PYTHON) scripts/eco_except.py --report $(ECO_FLOW_DIR)/reports/8_1_patch.txt --output $(ECO_EXCEPT)
+$(ECO_EXCEPT): $(ECO_FLOW_DIR)/8_1_patch.tcl scripts/eco_except.py
+	$(PYTHON) scripts/eco_except.py --report $(ECO_FLOW_DIR)/reports/8_1_patch.txt --output $@
+
+eco-except: $(ECO_EXCEPT)
 
 # ------------------------------------------------------------------
 # ECO stage
@@ -180,7 +183,7 @@ eco-image: $(ECO_FLOW_DIR)/$(ECO_STAGE).odb flow/image.tcl
 
 # As for the frozen block, the project's own checks run on the ECO
 # database too, and a failure of either part fails the target.
-signoff-eco: $(ECO_FLOW_DIR)/$(ECO_STAGE).gds $(ECO_FLOW_DIR)/1_synth.v $(ECO_DESIGN)
+signoff-eco: $(ECO_FLOW_DIR)/$(ECO_STAGE).gds $(ECO_FLOW_DIR)/1_synth.v $(ECO_DESIGN) $(ECO_EXCEPT)
 	status=0; \
 	$(MAKE) -k check-clock-trees scan-shift \
 	    CTS_DATABASE=$(ECO_FLOW_DIR)/$(ECO_STAGE).odb CTS_SPEF=$(ECO_FLOW_DIR)/$(ECO_STAGE).spef \

@@ -2,7 +2,10 @@
 # sakai_pbm_eco.toml    Sign-off configuration of the write-queue ECO
 # ------------------------------------------------------------------
 
-include = ["signoff/sakai_pbm.limits.toml", "signoff/sakai_pbm_power.toml", "signoff/sakai_pbm_eco_removed.toml"]
+# The last include lists the cells that the netlist patch removes. Their
+# names come from the frozen database, so make eco-except writes it in the
+# build from the patch report.
+include = ["signoff/sakai_pbm.limits.toml", "signoff/sakai_pbm_power.toml", "build/flow_eco/sakai_pbm/sakai_pbm_eco_removed.toml"]
 design  = "build/eco/design.json"
 patience = 4
 
