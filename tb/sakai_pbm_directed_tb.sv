@@ -1514,6 +1514,252 @@ module sakai_pbm_directed_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Phase: descriptors out while flushes of the next pass hold slots
+  // ------------------------------------------------------------------
+
+  // A bin enters its second chunk at append 256 less its start offset and
+  // its third at 1,279 less it, so the rows of banks 2 and 3 reach their
+  // third chunk in the last rounds.
+  localparam int SLOTS_TWO_ROUNDS   = 256;
+  localparam int SLOTS_THREE_ROUNDS = 1024;
+  localparam int SLOTS_BANK1_WORDS  = 400;
+  localparam int SLOTS_STALL        = 8000;
+  localparam int SLOTS_SWEEP_WAIT   = 10000;
+
+  // The stall watchdog ends a run after 20,000 cycles with no transfer, so
+  // (0, 0) is fetched 15,000 cycles after the last write rather than later.
+  // The wait for notice 1 stays below it too, so that a hang ends on this
+  // run's own message.
+  localparam int SLOTS_LATE_FETCH   = 15000;
+  localparam int SLOTS_NOTICE_WAIT  = 15000;
+
+  function automatic int bin_bank(input int bin);
+    return 2 * ((bin / 32) % 2) + bin % 2;
+  endfunction
+
+  // descriptors_out_next_pass_slots: from WATERMARK 0x7FFF and no
+  // descriptor reserve, bin (0, 0) is left CLOSED after pass 0. Banks 0, 2
+  // and 3 take every descriptor in pass 1. Bank 0's appends of pass 1 to
+  // (0, 0), (0, 2) and (0, 4) wait at (0, 0), with the end of pass behind
+  // them, while the other banks sweep. Bank 1 is fetched ahead of notice 1
+  // and runs out in pass 2, so its flushes hold partial-render slots until
+  // notice 1. Once (0, 0) is fetched, bank 0 parks with no descriptor free,
+  // and the controller must flush bank 0's OPEN lists of pass 1 so that
+  // bank 0 can sweep and notice 1 can follow.
+  task automatic descriptors_out_next_pass_slots();
+    logic [63:0] words [$];
+    logic [8:0]  bin_list [$];
+    logic [31:0] address;
+    snapshot_t   now;
+    snapshot_t   held;
+    int          emptied [$];
+    int          taken;
+    int          starts;
+    int          built_renders;
+    int          held_renders;
+    int          held_bank0;
+    int          bank0_renders;
+    int          key;
+    bit          arrived;
+    longint      start;
+    longint      fetch_cycle;
+    string       where;
+
+    // The renderer starts a list's tile-completes at once and sends them 0
+    // to 2 cycles apart, so a full mask takes 16 to 32 cycles rather than
+    // at most 20. B responses come 1 to 8 cycles after a line's later
+    // handshake, in AW order, so one can also wait behind an earlier one.
+    start = cycle;
+    extend_watchdog(400000);
+    rng_state        = 32'h7D2E_46B1;
+    aw_ready_percent = 100;
+    w_ready_percent  = 100;
+    b_delay_min      = 0;
+    b_delay_max      = 7;
+    render_delay_max = 0;
+    directed         = 1;
+    address          = 32'h0600_0000;
+    where            = "descriptors_out_next_pass_slots";
+
+    commit(CTRL_ENABLE, 32'h7FFF, 0);
+
+    // Pass 0, (0, 0) left CLOSED
+    words.push_back(end_of_pass_word());
+    directed_send(words, SLOTS_STALL, taken);
+    wait_directed_notices(1, SLOTS_SWEEP_WAIT, arrived);
+    if (taken != 1 || !arrived) begin
+      fail($sformatf("%s: end-of-pass command of pass 0 %0s, notice 0 %0s", where, taken == 1 ? "taken" : "not taken",
+                     arrived ? "sent" : "not sent"));
+      return;
+    end
+    for (int bin = 1; bin < BINS; bin++) bin_list.push_back(9'(bin));
+    directed_fetch(0, bin_list, 0, where);
+
+    // Pass 1, rows and columns
+    words.delete();
+    for (int round = 0; round < SLOTS_TWO_ROUNDS; round++) begin
+      for (int by = 1; by < 16; by += 2) begin
+        words.push_back(bins_primitive(0, 31, by, by, address));
+        address += 64;
+      end
+      for (int bx = 0; bx < 32; bx += 2) begin
+        words.push_back(bins_primitive(bx, bx, bx == 0 ? 5 : 0, 15, address));
+        address += 64;
+      end
+    end
+
+    // Third chunks in banks 2 and 3
+    for (int round = 0; round < SLOTS_THREE_ROUNDS; round++) begin
+      for (int by = 1; by < 16; by += 2) begin
+        words.push_back(bins_primitive(0, 31, by, by, address));
+        address += 64;
+      end
+    end
+
+    directed_send(words, SLOTS_STALL, taken);
+    if (taken != words.size()) begin
+      snapshot(now);
+      fail($sformatf("%s: %0d of %0d words of pass 1 taken, then the tiler link held %0d cycles after %0d partial renders, STATUS %h, %0d free descriptors",
+                     where, taken, words.size(), SLOTS_STALL, directed_renders, now.status, now.free_descs));
+      return;
+    end
+    quiet();
+    built_renders = directed_renders;
+    if (built_renders == 0) fail($sformatf("%s: no partial render while pass 1 was built", where));
+
+    // List starts in emptied bins of banks 2 and 3. A flushed bin is EMPTY
+    // when its partial renders hold every append sent to it.
+    for (int bin = 0; bin < BINS; bin++) begin
+      key = pass_key(1, bin);
+      if (bin_bank(bin) >= 2 && directed_partials.exists(key) && run_count[key] == directed_count[key])
+        emptied.push_back(bin);
+    end
+    snapshot(now);
+    starts = 0;
+    while (now.free_descs != 0 && starts < emptied.size()) begin
+      words.delete();
+      words.push_back(bin_primitive(emptied[starts++], address));
+      address += 64;
+      directed_send(words, SLOTS_STALL, taken);
+      if (taken != 1) begin
+        fail($sformatf("%s: list start %0d not taken", where, starts));
+        return;
+      end
+      wait_cycles(50);
+      snapshot(now);
+    end
+    if (now.free_descs != 0 || directed_renders != built_renders) begin
+      fail($sformatf("%s: %0d free descriptors and %0d partial renders after list starts in %0d of %0d emptied bins, 0 free and %0d renders expected",
+                     where, now.free_descs, directed_renders, starts, emptied.size(), built_renders));
+      return;
+    end
+
+    // Bank 0 held at (0, 0) ahead of the end of pass
+    words.delete();
+    for (int by = 0; by <= 4; by += 2) begin
+      words.push_back(bin_primitive(bin_of(0, by), address));
+      address += 64;
+    end
+    words.push_back(end_of_pass_word());
+    directed_send(words, SLOTS_STALL, taken);
+    if (taken != words.size()) begin
+      fail($sformatf("%s: %0d of %0d words of bank 0 and the end of pass 1 taken", where, taken, words.size()));
+      return;
+    end
+
+    // Bank 1 fetched ahead of notice 1
+    directed_fetch_bank(1, 1, {where, ", ahead of notice 1"});
+
+    // Pass 2 in bank 1
+    words.delete();
+    for (int i = 0; i < SLOTS_BANK1_WORDS; i++) begin
+      words.push_back(bin_primitive(bin_of(1, 0), address));
+      words.push_back(bin_primitive(bin_of(3, 0), address + 64));
+      address += 128;
+    end
+    for (int bx = 5; bx < 16; bx += 2) begin
+      words.push_back(bin_primitive(bin_of(bx, 0), address));
+      address += 64;
+    end
+    directed_send(words, SLOTS_STALL, taken);
+    if (taken != words.size()) begin
+      snapshot(now);
+      fail($sformatf("%s: %0d of %0d words of pass 2 taken, STATUS %h, %0d free descriptors", where, taken, words.size(),
+                     now.status, now.free_descs));
+      return;
+    end
+
+    // Late fetch of (0, 0)
+    wait_writes_done();
+    wait_cycles(SLOTS_LATE_FETCH);
+    snapshot(held);
+    held_renders = directed_renders;
+    held_bank0   = 0;
+    for (int index = 0; index < 128; index++) begin
+      key = pass_key(1, bank_bin(0, index));
+      if (directed_partials.exists(key)) held_bank0 += directed_partials[key];
+    end
+    if (directed_notices != 1) begin
+      fail($sformatf("%s: %0d notices with (0, 0) unfetched, 1 expected", where, directed_notices));
+      return;
+    end
+    bin_list.delete();
+    bin_list.push_back(9'(bin_of(0, 0)));
+    directed_fetch(0, bin_list, 0, where);
+    fetch_cycle = cycle;
+
+    // Notice 1
+    wait_directed_notices(2, SLOTS_NOTICE_WAIT, arrived);
+    if (!arrived) begin
+      snapshot(now);
+      fail($sformatf("%s: no notice 1 within %0d cycles of the fetch of (0, 0), %0d partial renders since, STATUS %h, %0d free descriptors",
+                     where, SLOTS_NOTICE_WAIT, directed_renders - held_renders, now.status, now.free_descs));
+      return;
+    end
+
+    // Pass-1 lists of banks 0, 2 and 3
+    bin_list.delete();
+    for (int bin = 0; bin < BINS; bin++) if (bin_bank(bin) != 1) bin_list.push_back(9'(bin));
+    directed_fetch(1, bin_list, 0, where);
+
+    // Pass 2 ends
+    words.delete();
+    words.push_back(end_of_pass_word());
+    directed_send(words, SLOTS_STALL, taken);
+    wait_directed_notices(3, SLOTS_SWEEP_WAIT, arrived);
+    if (taken != 1 || !arrived) begin
+      fail($sformatf("%s: end-of-pass command of pass 2 %0s, notice 2 %0s", where, taken == 1 ? "taken" : "not taken",
+                     arrived ? "sent" : "not sent"));
+      return;
+    end
+    bin_list.delete();
+    for (int bin = 0; bin < BINS; bin++) bin_list.push_back(9'(bin));
+    directed_fetch(2, bin_list, 0, where);
+
+    // Flushes of each pass
+    bank0_renders = 0;
+    for (int index = 0; index < 128; index++) begin
+      key = pass_key(1, bank_bin(0, index));
+      if (directed_partials.exists(key)) bank0_renders += directed_partials[key];
+      if (directed_partials.exists(pass_key(1, bank_bin(1, index))))
+        fail($sformatf("%s: bin %0d of bank 1 partially rendered ahead of notice 1", where, bank_bin(1, index)));
+    end
+    if (bank0_renders == held_bank0)
+      fail($sformatf("%s: no OPEN list of bank 0 flushed in pass 1 between the fetch of (0, 0) and notice 1", where));
+    for (int bx = 1; bx <= 3; bx += 2)
+      if (!directed_partials.exists(pass_key(2, bin_of(bx, 0))))
+        fail($sformatf("%s: (%0d, 0) not partially rendered in pass 2", where, bx));
+
+    quiet();
+    directed = 0;
+    check_errors(0, {"after ", where});
+    check_pool_returned({"after ", where});
+    $display("%s: %0d partial renders building pass 1, %0d list starts to 0 free descriptors, STATUS %h, %0d free descriptors and %0d partial renders at the fetch of (0, 0), notice 1 %0d cycles after it with %0d of bank 0's %0d flushes of pass 1 between, %0d cycles",
+             where, built_renders, starts, held.status, held.free_descs, held_renders,
+             directed_notice_cycle[1] - fetch_cycle, bank0_renders - held_bank0, bank0_renders, cycle - start);
+  endtask
+
+  // ------------------------------------------------------------------
   // Phase: sweeps ahead of the notices
   // ------------------------------------------------------------------
 
@@ -2200,6 +2446,7 @@ module sakai_pbm_directed_tb;
     case (test_name)
       "descriptors_out_table_empty":     descriptors_out_table_empty();
       "descriptors_out_parked_on_empty": descriptors_out_parked_on_empty();
+      "descriptors_out_next_pass_slots": descriptors_out_next_pass_slots();
       "third_sweep_ahead":               third_sweep_ahead();
       "end_of_pass_in_link":             end_of_pass_in_link();
       "snapshot_cut_by_reset":           snapshot_cut_by_reset();
