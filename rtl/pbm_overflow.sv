@@ -214,6 +214,7 @@ module pbm_overflow
   logic [ENTRIES-1:0]  entry_busy;
   logic [ENTRIES-1:0]  entry_taken;
   logic [ENTRIES-1:0]  entry_eligible;
+  logic [ENTRIES-1:0]  entry_reserved;
   logic [UNITS_W-1:0]  entry_add [ENTRIES];
   logic [BANKS-1:0]    grow_in_table;
 
@@ -271,8 +272,9 @@ module pbm_overflow
   // Largest and smallest entries
   // ------------------------------------------------------------------
   // Both searches take two cycles, so their results lag the table. A pick
-  // checks that its entry is still valid, and an insertion waits two cycles
-  // after the previous one so that it never lands on a stale slot.
+  // checks that its entry is still eligible, and an insertion waits two
+  // cycles after the previous one so that it never lands on a stale slot.
+  // The largest-entry search reads the last-slot reserve a cycle late.
   logic [UNITS_W-1:0]  entry_key [ENTRIES];
   logic [UNITS_W-1:0]  entry_size [ENTRIES];
   logic [2:0]          max_pair_index [2];
@@ -292,7 +294,7 @@ module pbm_overflow
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_eligible[e] = entry_valid[e] & ~entry_busy[e] & ~bank_reserved[entry_bank[e]];
-      entry_key[e]  = entry_eligible[e] ? entry_units[e] : '0;
+      entry_key[e]  = entry_valid[e] & ~entry_busy[e] & ~entry_reserved[e] ? entry_units[e] : '0;
       entry_size[e] = entry_valid[e] ? entry_units[e] : '0;
     end
     for (int q = 0; q < 4; q++) begin
@@ -334,6 +336,9 @@ module pbm_overflow
   assign best_next = (max_pair_key[1] > max_pair_key[0]) ? max_pair_index[1] : max_pair_index[0];
 
   always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_reserved[e] <= bank_reserved[entry_bank[e]];
+    end
     for (int h = 0; h < 2; h++) begin
       max_pair_index[h] <= max_half_index[h];
       max_pair_key[h]   <= max_half_key[h];
