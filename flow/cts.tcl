@@ -86,7 +86,7 @@ detailed_placement
 # once more without leave to cost setup. The margin covers the mirroring
 # after it, which cost 6.6 ps in run 37.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $setup_repair_tns_pct -setup_margin $cts_setup_margin_ps
+repair_timing -setup -repair_tns $setup_repair_tns_pct -setup_margin $setup_margin_ps
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin_ps

@@ -70,6 +70,13 @@ repair_design
 repair_timing -setup -repair_tns $setup_repair_tns_pct
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+report_corner_slack $out/reports/5_1_grt_after_hold.txt
+
+# The incremental route and legalization below cost about 22 ps of setup
+# at SS in run 37, so setup is repaired again after the hold buffers with
+# a margin, and hold once more without leave to cost setup.
+repair_timing -setup -repair_tns $setup_repair_tns_pct -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
 set_dont_use $hold_delay_cells
 
 foreach {net rule} $trunk_rules {

@@ -42,4 +42,4 @@ run,record,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 35,35_write_queue_eco.rst,write-queue ECO on run 34's frozen database with the stage of 45b89fe (full global route before its repair); 763 cells added 101 removed 0 moved; routed 0 violations in 17 passes; SIGNOFF PASS sakai_pbm_eco (29 checks) after make eco-except; views checked; check-clock-trees fails (clk skew 66.4 ps at SS),9.8,0.0,11.5,0,0,11818.9,76260
 36,36_tree_swaps.rst,make signoff of f8b6645 (routed swaps up a late gated branch) from the timing ECO on run 34's stages; 15 clock cells swapped; clk skew 56.4 ps at SS; check-clock-trees passes; SIGNOFF PASS (28 checks); release bars pass (29),2.9,0.0,11.3,0,0,11741.7,75598
 36e,36_tree_swaps.rst,write-queue ECO on run 36's frozen database (763 cells added 101 removed 0 moved); routed 0 violations in 17 passes; clk skew 55.8 ps at SS; SIGNOFF PASS sakai_pbm_eco (29 checks) when run alone,9.8,0.0,11.5,0,0,11818.9,76260
-37,37_cts_setup_repair.rst,clock-tree stage alone on run 34's placement with setup repaired again after the hold repair (margin 15 ps); setup +13.8 ps at SS against run 34's -43.0 ps; hold +19.5 SS and +9.0 FF; not routed,13.8,0.0,9.0,,,,
+37,37_cts_setup_repair.rst,clock-tree stage on run 34's placement and clock-tree and global-route stages on a rebuild of 956f8d1 with setup repaired again after the hold repair (margin 15 ps); clock trees +13.8 ps at SS on run 34's placement (run 34: -43.0) and +16.4 ps on the rebuild; global route -6.5 ps (before the second repair -40.5); not routed in detail,-6.5,-47.2,3.5,0,,,

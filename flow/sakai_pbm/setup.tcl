@@ -96,7 +96,7 @@ set macro_clock_reach_um 30.0
 set macro_clock_buffer   BUFx8_ASAP7_75t_L
 set setup_repair_tns_pct 100
 set hold_margin_ps       10.0
-set cts_setup_margin_ps  15.0
+set setup_margin_ps      15.0
 set clock_balance_window_ps 10.0
 set clock_delay_buffer   BUFx4_ASAP7_75t_L
 set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
