@@ -26,16 +26,19 @@ title and section.
 | No. | Case                                     | Severity | Fix                                      | Covering test or run         |
 +=====+==========================================+==========+==========================================+==============================+
 | R1  | Under an even full-screen load with      | High     | A descriptor reserve is a second         | ``descriptors_out_table_empt |
-|     | chunks doubling from 2 KB, two chunks a  |          | overflow watermark. Bins are ranked by   | y`` and ``descriptors_out_pa |
-|     | bin use all 1,024 descriptors with 3 MB  |          | the memory they hold, which grows with   | rked_on_empty`` (directed    |
-|     | of the pool in use. The next chunk       |          | the descriptors they hold. The growth    | testbench),                  |
-|     | switch stalls its bank and holds the     |          | steps (2, 8, 32 and 64 KB) are derived   | ``descriptor_load``          |
-|     | tiler link, so end of pass never         |          | from the 32 KB average chunk that the    |                              |
+|     | chunks doubling from 2 KB, two chunks a  |          | overflow watermark. Bins are ranked by   | y``, ``descriptors_out_parke |
+|     | bin use all 1,024 descriptors with 3 MB  |          | the memory they hold, which grows with   | d_on_empty`` and ``descripto |
+|     | of the pool in use. The next chunk       |          | the descriptors they hold. The growth    | rs_out_next_pass_slots``     |
+|     | switch stalls its bank and holds the     |          | steps (2, 8, 32 and 64 KB) are derived   | (directed testbench),        |
+|     | tiler link, so end of pass never         |          | from the 32 KB average chunk that the    | ``descriptor_load``          |
 |     | arrives, no partial render is asked for, |          | pool needs. When a parked append waits   |                              |
 |     | and nothing is freed.                    |          | with no eligible table bin and no        |                              |
-|     |                                          |          | partial render in flight, the bins are   |                              |
-|     |                                          |          | flushed in turn, so the OPEN lists       |                              |
-|     |                                          |          | outside the table free their descriptors |                              |
+|     |                                          |          | partial render of the current pass in    |                              |
+|     |                                          |          | flight, the bins of the banks still in   |                              |
+|     |                                          |          | that pass are flushed in turn, so the    |                              |
+|     |                                          |          | OPEN lists outside the table free their  |                              |
+|     |                                          |          | descriptors. Partial renders of a later  |                              |
+|     |                                          |          | pass never take the last free slot       |                              |
 |     |                                          |          | (section 6.8).                           |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | R2  | The tiler outruns the renderer until the | High     | An append that cannot get a chunk is     | ``slow_renderer``, and       |
@@ -277,3 +280,10 @@ fails a run, and each is kept open here.
   sweeps a reset of 8.7 ns across the handshake, and each of its 47
   trials, all with the reset ending while the snapshot was pending,
   completed with a capture from after the reset.
+- The run ``snapshot_reset_rewrite`` writes SNAPSHOT again as soon as
+  COMMIT[1] reads 0 after a snapshot cut by a core reset, in 242 trials
+  with resets of 4.4 to 9 ns starting 12 to 21 ns after the first write.
+  Both captures fall while the core initializes after the reset, so they
+  hold equal values, and the run tells a lost write only from the reads
+  of COMMIT[1]. Resets outside those ranges, and other ``clk`` phases
+  than the run's history gives, are not tried.

@@ -351,7 +351,9 @@ while a commit is pending take effect at the next commit. A write to COMMIT
 or SNAPSHOT while the same handshake is pending has no effect.
 
 STATUS, ERRORS and USAGE show the values captured by the core at the last
-completed snapshot. The bits of STATUS are the following.
+completed snapshot. While COMMIT[1] reads 1 they may still show the
+previous snapshot, or a capture from before a core reset that the pending
+snapshot then replaces. The bits of STATUS are the following.
 
 ===  ========================================================
 Bit  Meaning
@@ -572,10 +574,11 @@ specification, sections 2 and 6.
 | Snapshot against either reset  | A snapshot still pending (COMMIT[1]) three ``apb_pclk`` cycles |
 |                                | and one ``clk`` cycle after the core reset is asserted         |
 |                                | completes after the reset has ended, with a capture taken      |
-|                                | after it (STATUS[1] set). One that completes within those      |
-|                                | three cycles may hold the capture from before the reset. An    |
-|                                | APB reset abandons a snapshot in flight, and the snapshot      |
-|                                | registers read 0 until the next one completes.                 |
+|                                | after it (STATUS[1] set), and COMMIT[1] falls once for it.     |
+|                                | One that completes within those three cycles may hold the      |
+|                                | capture from before the reset. An APB reset abandons a         |
+|                                | snapshot in flight, and the snapshot registers read 0 until    |
+|                                | the next one completes.                                        |
 +--------------------------------+----------------------------------------------------------------+
 
 7 Resets

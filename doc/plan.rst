@@ -261,7 +261,8 @@ up to 32 descriptors in classes and banks that a parked append cannot use,
 so an append can park with no descriptor free while every other descriptor
 belongs to an OPEN list that the largest-bin table does not hold. The
 controller then flushes bins in turn until the append can take a pair
-(section 6.8).
+(section 6.8). Partial renders of the next pass, which wait for the notice
+of the current one, do not hold this up.
 
 5.6 List start offset
 ---------------------
@@ -494,12 +495,15 @@ eligible throughout.
 The memory may then be held only by OPEN lists that the table does not
 hold, because the table is fed by chunk switches and every bank waits
 behind the parked append. So while a parked bin is refused, no table bin
-is eligible and no partial render is in flight, the controller scans the
-512 bins, bank by bank, with one flush at a time. A bin that is not OPEN
-refuses and is passed. An OPEN bin is flushed and rendered as usual, and
-the scan resumes after its list has been freed if the append is still
-parked. A refusal therefore stalls the controller only while no OPEN bin
-holds memory.
+is eligible and every partial render in flight belongs to a later pass,
+the controller scans the 512 bins, bank by bank, with one flush at a time.
+It passes over the bins of banks whose sweep of the current pass has
+ended, whose lists can free nothing before the notice, and bins that
+already have a partial render in flight. A bin that is not OPEN refuses
+and is passed. An OPEN bin is flushed and rendered as usual, and the scan
+resumes after its list has been freed if the append is still parked. A
+refusal therefore stalls the controller only while no OPEN bin of the
+current pass holds memory.
 
 Flushes are tagged with their pass by counting sweeps. Each bank keeps a
 count of its end-of-pass sweeps that have finished but whose notice has not
@@ -510,7 +514,19 @@ and every notice decrements the tags. A partial-render request is sent only
 when its tag is 0, so a list flushed in a bank whose sweep has already
 ended follows the notice of the ending pass. Flushes to the other banks go
 on, because a parked append of the ending pass may need them to free memory
-before its bank can sweep. The notice is sent when every bank holds a
+before its bank can sweep.
+
+A partial render of a later pass holds its slot until the notice, and the
+notice may wait for memory that only a flush of the current pass can free.
+Such renders therefore never take the last free slot. While only one slot
+is free, table bins and parked bins of banks whose sweep has ended are not
+eligible, and a flush already sent is withdrawn if its bank's sweep ends
+before the bank takes it. A table bin whose flush is withdrawn leaves the
+table and returns with its next chunk switch. At most three slots hold
+partial renders of later passes, so a flush of the current pass always
+finds a slot once the renders of the current pass have completed.
+
+The notice is sent when every bank holds a
 finished sweep whose lines have all received their B responses, and no
 partial render with tag 0 is waiting for its close, its B response or its
 place on the channel.
@@ -558,16 +574,26 @@ COMMIT[1] reads 1 from the SNAPSHOT write until the APB side's acknowledge
 has fallen again.
 
 A core reset drops the core's acknowledge and raises a reset flag, which
-reaches the APB side through a two-flop synchronizer. The flag falls when
-the core sees the returned acknowledge low, at the edge of the next capture
-at the latest. While the flag is seen, the APB side loads nothing, and if
-it has already loaded while its acknowledge is still high, it raises the
-request again. The acknowledge takes two stages more than the flag, so the
-flag of a reset asserted while an acknowledge is high always arrives while
-that acknowledge is still seen. A snapshot still pending at the third
-``apb_pclk`` edge after the reset's first ``clk`` edge therefore completes
-with a capture taken after the reset. One that completes earlier may hold
-the capture from before it.
+reaches the APB side through a two-flop synchronizer. While the flag is
+seen, the APB side loads nothing, and if it has already loaded while its
+acknowledge is still high, it raises the request again. The APB side
+returns the flag to the core through a two-flop synchronizer once the
+three acknowledge stages (the synchronizer's output and the two registers
+after it) have all read low while the flag is seen. The core drops the
+flag when the returned flag arrives, and takes no capture until the
+returned flag has fallen again, about six ``apb_pclk`` cycles after the
+reset.
+
+The flag and the acknowledge change at the same core edge and pass
+synchronizers of equal depth, so an acknowledge sent before the reset is
+in those three stages, or has left them, when the APB side first sees the
+flag. The flag of a reset asserted while an acknowledge is high is
+therefore seen on the APB side until that acknowledge has left the APB
+side's stages, and every acknowledge seen after the flag follows a capture
+taken after the reset. A snapshot still pending at the third ``apb_pclk``
+edge after the reset's first ``clk`` edge therefore completes with a
+capture taken after the reset, and COMMIT[1] falls once for it. One that
+completes earlier may hold the capture from before it.
 
 The condition that the block holds no chunk, which gates a change of pool
 base, is formed from three reports. Each bank counts its bins that are not

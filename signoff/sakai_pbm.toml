@@ -111,7 +111,7 @@ reason = "the commit holding registers are stable from the COMMIT write until th
 [[crossing]]
 scheme = "qualified"
 from   = ["snap_status", "snap_errors", "snap_free_units", "snap_free_descs"]
-reason = "the core changes the snapshot registers only while it sees the APB side's acknowledge low, and the APB side loads them only while its acknowledge is high and the core's snapshot reset flag is low, so an acknowledge sent before a core reset loads nothing once the reset flag has reached the APB side"
+reason = "the core changes the snapshot registers only while it sees the APB side's acknowledge low, and the APB side loads them only while its acknowledge is high and the core's snapshot reset flag is low; the APB side returns that flag only once every acknowledge sent before the core reset has left its stages, and the core captures again only after the returned flag has fallen, so an acknowledge sent before a core reset loads nothing once the reset flag has reached the APB side"
 
 # ------------------------------------------------------------------
 # Directed bench
@@ -121,4 +121,5 @@ reason = "the core changes the snapshot registers only while it sees the APB sid
 top      = "sakai_pbm_directed_tb"
 files    = ["tb/sakai_pbm_directed_tb.sv"]
 plusargs = ["+test=descriptors_out_table_empty", "+test=third_sweep_ahead", "+test=end_of_pass_in_link",
-            "+test=snapshot_cut_by_reset", "+test=descriptors_out_parked_on_empty"]
+            "+test=snapshot_cut_by_reset", "+test=descriptors_out_parked_on_empty",
+            "+test=descriptors_out_next_pass_slots", "+test=snapshot_reset_rewrite"]
