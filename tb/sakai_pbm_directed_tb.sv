@@ -1760,6 +1760,305 @@ module sakai_pbm_directed_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Phase: descriptors out while three slots hold flushes of the next pass
+  // ------------------------------------------------------------------
+
+  localparam int SLOTS_HELD_EARLY_BINS = 4;
+  localparam int SLOTS_HELD_ROUNDS     = 300;
+  localparam int SLOTS_HELD_STARTS     = 32;
+  localparam int SLOTS_HELD_HOLD       = 200;
+  localparam int SLOTS_HELD_LATE_FETCH = 2000;
+
+  // Bank 1 holds the link from its park until notice 1. The word it holds
+  // waits through the late fetch and the wait for the notice, and gives up
+  // before the stall watchdog would end the run.
+  localparam int SLOTS_HELD_SEND_WAIT  = 18000;
+
+  // Bins fetched ahead of their notice, each fetched again until its
+  // bank's sweep has closed it
+  task automatic directed_fetch_swept(input int pass_index, input logic [8:0] bin_list [$], input string where);
+    head_rsp_t responses [$];
+    head_rsp_t response;
+    bit        aborted;
+    int        waited;
+    foreach (bin_list[i]) begin
+      waited = 0;
+      forever begin
+        head_fetch(bin_list[i], response, aborted);
+        if (aborted || response.status != HEAD_NONE || waited >= SWEEP_WAIT) break;
+        wait_cycles(16);
+        waited += 16;
+      end
+      responses.push_back(response);
+    end
+    wait_cycles(EARLY_WALK);
+    foreach (bin_list[i]) directed_check(pass_index, bin_list[i], responses[i], where);
+  endtask
+
+  // descriptors_out_slots_held: pass 1 is built as in
+  // descriptors_out_next_pass_slots, with bank 0 held at (0, 0) and the
+  // other banks swept. Bank 1 and the first bins of row 1 are fetched ahead
+  // of notice 1, so that pass 2 can open lists there. Two-chunk lists of
+  // pass 2 in banks 1, 2 and 3 enter the largest-bin table, and list starts
+  // in bank 1 then run the descriptors out, so bank 1 parks and holds the
+  // link. The flushes of those lists wait for notice 1. At most three may
+  // hold slots, because the fourth is needed for bank 0's OPEN lists of pass
+  // 1 once (0, 0) is fetched and bank 0 parks with no descriptor free.
+  task automatic descriptors_out_slots_held();
+    logic [63:0] words [$];
+    logic [8:0]  bin_list [$];
+    logic [8:0]  early [$];
+    logic [31:0] address;
+    snapshot_t   now;
+    snapshot_t   held;
+    int          emptied [$];
+    int          taken;
+    int          starts;
+    int          freed;
+    int          held_for;
+    int          held_notices;
+    int          held_taken;
+    int          pass2_words;
+    int          built_renders;
+    int          held_renders;
+    int          held_bank0;
+    int          bank0_renders;
+    int          later_bins;
+    int          key;
+    bit          arrived;
+    bit          sent;
+    bit          stalled;
+    longint      start;
+    longint      fetch_cycle;
+    string       where;
+
+    start = cycle;
+    extend_watchdog(400000);
+    rng_state        = 32'h7D2E_46B1;
+    aw_ready_percent = 100;
+    w_ready_percent  = 100;
+    b_delay_min      = 0;
+    b_delay_max      = 7;
+    render_delay_max = 0;
+    directed         = 1;
+    address          = 32'h0700_0000;
+    where            = "descriptors_out_slots_held";
+
+    commit(CTRL_ENABLE, 32'h7FFF, 0);
+
+    // Pass 0, (0, 0) left CLOSED
+    words.push_back(end_of_pass_word());
+    directed_send(words, SLOTS_STALL, taken);
+    wait_directed_notices(1, SLOTS_SWEEP_WAIT, arrived);
+    if (taken != 1 || !arrived) begin
+      fail($sformatf("%s: end-of-pass command of pass 0 %0s, notice 0 %0s", where, taken == 1 ? "taken" : "not taken",
+                     arrived ? "sent" : "not sent"));
+      return;
+    end
+    for (int bin = 1; bin < BINS; bin++) bin_list.push_back(9'(bin));
+    directed_fetch(0, bin_list, 0, where);
+
+    // Pass 1, rows and columns
+    words.delete();
+    for (int round = 0; round < SLOTS_TWO_ROUNDS; round++) begin
+      for (int by = 1; by < 16; by += 2) begin
+        words.push_back(bins_primitive(0, 31, by, by, address));
+        address += 64;
+      end
+      for (int bx = 0; bx < 32; bx += 2) begin
+        words.push_back(bins_primitive(bx, bx, bx == 0 ? 5 : 0, 15, address));
+        address += 64;
+      end
+    end
+
+    // Third chunks in banks 2 and 3
+    for (int round = 0; round < SLOTS_THREE_ROUNDS; round++) begin
+      for (int by = 1; by < 16; by += 2) begin
+        words.push_back(bins_primitive(0, 31, by, by, address));
+        address += 64;
+      end
+    end
+
+    directed_send(words, SLOTS_STALL, taken);
+    if (taken != words.size()) begin
+      snapshot(now);
+      fail($sformatf("%s: %0d of %0d words of pass 1 taken, then the tiler link held %0d cycles after %0d partial renders, STATUS %h, %0d free descriptors",
+                     where, taken, words.size(), SLOTS_STALL, directed_renders, now.status, now.free_descs));
+      return;
+    end
+    quiet();
+    built_renders = directed_renders;
+    if (built_renders == 0) fail($sformatf("%s: no partial render while pass 1 was built", where));
+
+    // List starts in emptied bins of banks 2 and 3
+    for (int bin = 0; bin < BINS; bin++) begin
+      key = pass_key(1, bin);
+      if (bin_bank(bin) >= 2 && directed_partials.exists(key) && run_count[key] == directed_count[key])
+        emptied.push_back(bin);
+    end
+    snapshot(now);
+    starts = 0;
+    while (now.free_descs != 0 && starts < emptied.size()) begin
+      words.delete();
+      words.push_back(bin_primitive(emptied[starts++], address));
+      address += 64;
+      directed_send(words, SLOTS_STALL, taken);
+      if (taken != 1) begin
+        fail($sformatf("%s: list start %0d not taken", where, starts));
+        return;
+      end
+      wait_cycles(50);
+      snapshot(now);
+    end
+    if (now.free_descs != 0 || directed_renders != built_renders) begin
+      fail($sformatf("%s: %0d free descriptors and %0d partial renders after list starts in %0d of %0d emptied bins, 0 free and %0d renders expected",
+                     where, now.free_descs, directed_renders, starts, emptied.size(), built_renders));
+      return;
+    end
+
+    // Bank 0 held at (0, 0) ahead of the end of pass
+    words.delete();
+    for (int by = 0; by <= 4; by += 2) begin
+      words.push_back(bin_primitive(bin_of(0, by), address));
+      address += 64;
+    end
+    words.push_back(end_of_pass_word());
+    directed_send(words, SLOTS_STALL, taken);
+    if (taken != words.size()) begin
+      fail($sformatf("%s: %0d of %0d words of bank 0 and the end of pass 1 taken", where, taken, words.size()));
+      return;
+    end
+
+    // Bank 1 and the start of row 1 fetched ahead of notice 1
+    directed_fetch_bank(1, 1, {where, ", ahead of notice 1"});
+    for (int bx = 0; bx < SLOTS_HELD_EARLY_BINS; bx++) early.push_back(9'(bin_of(bx, 1)));
+    directed_fetch_swept(1, early, {where, ", ahead of notice 1"});
+    quiet();
+    snapshot(now);
+    freed = int'(now.free_descs);
+
+    // Pass 2, two-chunk lists in banks 1, 2 and 3, then list starts in
+    // bank 1 until it parks and holds the link
+    words.delete();
+    for (int round = 0; round < SLOTS_HELD_ROUNDS; round++) begin
+      words.push_back(bins_primitive(0, SLOTS_HELD_EARLY_BINS - 1, 1, 1, address));
+      words.push_back(bin_primitive(bin_of(1, 0), address + 64));
+      words.push_back(bin_primitive(bin_of(3, 0), address + 128));
+      address += 192;
+    end
+    for (int index = 2; index < 2 + SLOTS_HELD_STARTS; index++) begin
+      words.push_back(bin_primitive(bank_bin(1, index), address));
+      address += 64;
+    end
+    pass2_words = words.size();
+    sent        = 0;
+    stalled     = 0;
+    arrived     = 0;
+
+    // Words offered while the link is watched, (0, 0) fetched once it has
+    // been held a while
+    fork
+      begin
+        directed_send(words, SLOTS_HELD_SEND_WAIT, taken);
+        sent = 1;
+      end
+      begin
+        held_for   = 0;
+        held_taken = 0;
+        while (!sent && held_for < SLOTS_HELD_HOLD) begin
+          @(posedge clk);
+          if (tiler_valid === 1'b1 && tiler_ready === 1'b1) held_taken++;
+          held_for = tiler_valid === 1'b1 && tiler_ready !== 1'b1 ? held_for + 1 : 0;
+        end
+        stalled = !sent;
+        if (stalled) begin
+
+          // Late fetch of (0, 0)
+          wait_cycles(SLOTS_HELD_LATE_FETCH);
+          snapshot(held);
+          held_renders = directed_renders;
+          held_bank0   = 0;
+          for (int i = 0; i < 128; i++) begin
+            key = pass_key(1, bank_bin(0, i));
+            if (directed_partials.exists(key)) held_bank0 += directed_partials[key];
+          end
+          held_notices = directed_notices;
+          bin_list.delete();
+          bin_list.push_back(9'(bin_of(0, 0)));
+          directed_fetch(0, bin_list, 0, where);
+          fetch_cycle = cycle;
+
+          // Notice 1
+          wait_directed_notices(2, SLOTS_NOTICE_WAIT, arrived);
+        end
+      end
+    join
+    if (!stalled) begin
+      fail($sformatf("%s: all %0d words of pass 2 taken, so bank 1 never parked with its queue full", where, words.size()));
+      return;
+    end
+    if (held_notices != 1 || held.free_descs != 0) begin
+      fail($sformatf("%s: %0d notices and %0d free descriptors with the link held and (0, 0) unfetched, 1 and 0 expected",
+                     where, held_notices, held.free_descs));
+      return;
+    end
+    if (!arrived) begin
+      snapshot(now);
+      fail($sformatf("%s: no notice 1 within %0d cycles of the fetch of (0, 0), %0d partial renders since, %0d of %0d words of pass 2 taken, STATUS %h, %0d free descriptors",
+                     where, SLOTS_NOTICE_WAIT, directed_renders - held_renders, taken, words.size(), now.status,
+                     now.free_descs));
+      return;
+    end
+    if (taken != words.size()) begin
+      fail($sformatf("%s: %0d of %0d words of pass 2 taken after notice 1", where, taken, words.size()));
+      return;
+    end
+
+    // Pass-1 lists of banks 0, 2 and 3 not fetched yet
+    bin_list.delete();
+    for (int bin = 0; bin < BINS; bin++)
+      if (bin_bank(bin) != 1 && !(bin / 32 == 1 && bin % 32 < SLOTS_HELD_EARLY_BINS)) bin_list.push_back(9'(bin));
+    directed_fetch(1, bin_list, 0, where);
+
+    // Pass 2 ends
+    words.delete();
+    words.push_back(end_of_pass_word());
+    directed_send(words, SLOTS_STALL, taken);
+    wait_directed_notices(3, SLOTS_SWEEP_WAIT, arrived);
+    if (taken != 1 || !arrived) begin
+      fail($sformatf("%s: end-of-pass command of pass 2 %0s, notice 2 %0s", where, taken == 1 ? "taken" : "not taken",
+                     arrived ? "sent" : "not sent"));
+      return;
+    end
+    bin_list.delete();
+    for (int bin = 0; bin < BINS; bin++) bin_list.push_back(9'(bin));
+    directed_fetch(2, bin_list, 0, where);
+
+    // Flushes of each pass
+    bank0_renders = 0;
+    for (int i = 0; i < 128; i++) begin
+      key = pass_key(1, bank_bin(0, i));
+      if (directed_partials.exists(key)) bank0_renders += directed_partials[key];
+      if (directed_partials.exists(pass_key(1, bank_bin(1, i))))
+        fail($sformatf("%s: bin %0d of bank 1 partially rendered ahead of notice 1", where, bank_bin(1, i)));
+    end
+    if (bank0_renders == held_bank0)
+      fail($sformatf("%s: no OPEN list of bank 0 flushed in pass 1 between the fetch of (0, 0) and notice 1", where));
+    later_bins = 0;
+    for (int bin = 0; bin < BINS; bin++)
+      if (bin_bank(bin) != 0 && directed_partials.exists(pass_key(2, bin))) later_bins++;
+    if (later_bins < 3) fail($sformatf("%s: %0d bins of banks 1, 2 and 3 partially rendered in pass 2, at least 3 expected", where, later_bins));
+
+    quiet();
+    directed = 0;
+    check_errors(0, {"after ", where});
+    check_pool_returned({"after ", where});
+    $display("%s: %0d free descriptors after the fetches ahead of notice 1, link held with %0d of %0d words of pass 2 taken, STATUS %h, %0d free descriptors and %0d partial renders at the fetch of (0, 0), notice 1 %0d cycles after it with %0d of bank 0's %0d flushes of pass 1 between, %0d bins of banks 1 to 3 partially rendered in pass 2, %0d cycles",
+             where, freed, held_taken, pass2_words, held.status, held.free_descs, held_renders,
+             directed_notice_cycle[1] - fetch_cycle, bank0_renders - held_bank0, bank0_renders, later_bins, cycle - start);
+  endtask
+
+  // ------------------------------------------------------------------
   // Phase: sweeps ahead of the notices
   // ------------------------------------------------------------------
 
@@ -2447,6 +2746,7 @@ module sakai_pbm_directed_tb;
       "descriptors_out_table_empty":     descriptors_out_table_empty();
       "descriptors_out_parked_on_empty": descriptors_out_parked_on_empty();
       "descriptors_out_next_pass_slots": descriptors_out_next_pass_slots();
+      "descriptors_out_slots_held":      descriptors_out_slots_held();
       "third_sweep_ahead":               third_sweep_ahead();
       "end_of_pass_in_link":             end_of_pass_in_link();
       "snapshot_cut_by_reset":           snapshot_cut_by_reset();
