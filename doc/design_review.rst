@@ -27,12 +27,12 @@ title and section.
 +=====+==========================================+==========+==========================================+==============================+
 | R1  | Under an even full-screen load with      | High     | A descriptor reserve is a second         | ``descriptors_out_table_empt |
 |     | chunks doubling from 2 KB, two chunks a  |          | overflow watermark. Bins are ranked by   | y``, ``descriptors_out_parke |
-|     | bin use all 1,024 descriptors with 3 MB  |          | the memory they hold, which grows with   | d_on_empty`` and ``descripto |
-|     | of the pool in use. The next chunk       |          | the descriptors they hold. The growth    | rs_out_next_pass_slots``     |
-|     | switch stalls its bank and holds the     |          | steps (2, 8, 32 and 64 KB) are derived   | (directed testbench),        |
-|     | tiler link, so end of pass never         |          | from the 32 KB average chunk that the    | ``descriptor_load``          |
-|     | arrives, no partial render is asked for, |          | pool needs. When a parked append waits   |                              |
-|     | and nothing is freed.                    |          | with no eligible table bin and no        |                              |
+|     | bin use all 1,024 descriptors with 3 MB  |          | the memory they hold, which grows with   | d_on_empty``,                |
+|     | of the pool in use. The next chunk       |          | the descriptors they hold. The growth    | ``descriptors_out_next_pass_ |
+|     | switch stalls its bank and holds the     |          | steps (2, 8, 32 and 64 KB) are derived   | slots`` and                  |
+|     | tiler link, so end of pass never         |          | from the 32 KB average chunk that the    | ``descriptors_out_slots_held |
+|     | arrives, no partial render is asked for, |          | pool needs. When a parked append waits   | `` (directed testbench),     |
+|     | and nothing is freed.                    |          | with no eligible table bin and no        | ``descriptor_load``          |
 |     |                                          |          | partial render of the current pass in    |                              |
 |     |                                          |          | flight, the bins of the banks still in   |                              |
 |     |                                          |          | that pass are flushed in turn, so the    |                              |
@@ -268,6 +268,20 @@ fails a run, and each is kept open here.
   fixed seed. Of 48 seeds tried on the RTL of release 1.1, one stalled
   there, so a change of timing elsewhere can leave the run passing
   without reaching the scan of section 6.8.
+- The runs ``descriptors_out_next_pass_slots`` and
+  ``descriptors_out_slots_held`` hold three partial-render slots with
+  flushes of pass 2 while bank 0 is parked in pass 1. Without the
+  last-slot reserve of section 6.8 both hang with all four slots held,
+  which was seen on a trial copy of the RTL that was not kept. The slot
+  count itself was read from debug prints, not from the ports, and it
+  depends on the banks' pair pools being full, so a change of pool depth
+  can weaken the runs without failing them. Their renderer completes a
+  list in 16 to 32 cycles and their primitives are random boxes reaching
+  into each bin, where the case as first described has full rows and
+  columns and a renderer that completes within 20 cycles.
+- The withdrawal of a flush whose bank ends its sweep between the send
+  and the bank's handshake (section 6.8) is argued from the RTL. No run
+  reaches it.
 - By reading the RTL, the scan of section 6.8 finds memory only in OPEN
   lists. If a bank parks while every other descriptor is in lists that
   other banks' sweeps have already closed, binning waits for the renderer
