@@ -299,7 +299,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | Builds the Verilator bench and runs its twelve runs |
-| `make bench-directed` | Builds the directed Verilator bench and runs its five runs |
+| `make bench-directed` | Builds the directed Verilator bench and runs its eight runs |
 | `make four-state` | Icarus run: no control output unknown after either reset |
 | `make model-test` | Checks the reference model against hand-worked facts |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
