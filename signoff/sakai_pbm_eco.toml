@@ -94,8 +94,9 @@ reason = "each reset is asserted asynchronously and released through its own two
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_sync.commit_req", "u_config_sync.commit_ack", "u_config_sync.snapshot_req",
-          "u_config_sync.snapshot_ack", "u_config_sync.snapshot_ack_seen", "u_config_sync.snapshot_reset"]
-reason = "request and acknowledge of the commit and snapshot four-phase handshakes, the APB side's snapshot acknowledge returned to the core, and the core's snapshot reset flag, each through a two-stage pbm_sync"
+          "u_config_sync.snapshot_ack", "u_config_sync.snapshot_ack_seen", "u_config_sync.snapshot_reset",
+          "u_config_sync.snapshot_reset_echo"]
+reason = "request and acknowledge of the commit and snapshot four-phase handshakes, the APB side's snapshot acknowledge returned to the core, the core's snapshot reset flag and the APB side's return of that flag, each through a two-stage pbm_sync"
 
 [[crossing]]
 scheme = "synchroniser"
