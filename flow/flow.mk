@@ -16,7 +16,7 @@ export BLOCK FLOW_DIR FLOW_LIB FLOW_HOME FLOW_RTL
 FLOW_COMMON := flow/$(BLOCK)/setup.tcl flow/views.tcl
 FLOW_SDC    := flow/constraints/func.sdc flow/constraints/shift.sdc
 
-.PHONY: flow-synth flow-floorplan flow-place flow-timing flow-image flow-image-routed flow-early ci-flow
+.PHONY: flow-synth flow-floorplan flow-place flow-timing flow-image flow-image-routed flow-early flow-crossings ci-flow
 .PHONY: flow-cts flow-route flow-final flow-eco flow-hold-cells power-sources signoff handoff release
 
 # ------------------------------------------------------------------
@@ -184,4 +184,9 @@ release:
 flow-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(FLOW_CONFIG) --early $(FLOW_DIR)/3_place.odb --out $(BUILD)/signoff/sakai_pbm.early
 
-ci-flow: flow-timing check-floorplan check-floorplan-bad flow-early
+# The crossings check reads the synthesized netlist and the placed
+# database's constraints, so CI runs it on the placement as well.
+flow-crossings: $(FLOW_DIR)/3_place.odb
+	signoff run $(FLOW_CONFIG) -D stage=3_place --only crossings --out $(BUILD)/signoff/sakai_pbm.crossings
+
+ci-flow: flow-timing check-floorplan check-floorplan-bad flow-early flow-crossings

@@ -291,8 +291,9 @@ CI runs `.ci/run`, which calls the test command:
 `make test` runs `signoff run signoff/sakai_pbm.toml --only lock,design,bench,coverage,mutants`,
 then the directed bench (`make bench-directed`), and then the flow through
 placement with its checks (`make ci-flow`):
-placed timing, the floorplan and scan check, and `signoff run --early` on the
-placed database.
+placed timing, the floorplan and scan check, `signoff run --early` on the
+placed database, and sign-off's crossings check on the synthesized netlist
+and the placed database (`make flow-crossings`).
 
 Other targets:
 
