@@ -921,7 +921,12 @@ block, at the start of the timing ECO. Each leaf net whose registers'
 mean arrival at SS lies more than 10 ps before the median register, and
 nearer the median once delayed, gets a BUFx4 ahead of its registers. The
 buffer's delay is taken as the median delay of the tree's leaf buffers.
-Late leaves are left, because moving a leaf up the tree loads the net
+The balance runs up to three rounds, each on the timing of the round
+before, so that a leaf that one buffer left early gets another. Run 38's
+placement left two gated slots of lane 0 (``g_slot[10]`` and
+``g_slot[11]``) about 60 ps before the median on the routed block, and
+one buffer each left them about 35 ps early, with ``clk`` skew at SS at
+74.5 ps after the swaps below. Late leaves are left, because moving a leaf up the tree loads the net
 above it and delays its neighbours by about as much as it gains. Only the
 changed clock nets are routed again.
 

@@ -89,3 +89,22 @@ proc delay_leaf_nets {early delay_cell} {
             -buffer_name leaf_balance -net_name leaf_balance
     }
 }
+
+# A gated branch can arrive more than two leaf buffers early, so the
+# balance runs in rounds on the timing of the round before, and a leaf
+# that one buffer left early gets another ahead of its registers. The
+# buffer that it then drives is a light load, so each later buffer adds
+# less delay than the first. Returns the number of buffers inserted.
+proc balance_early_leaves {clock window delay_cell rounds} {
+    set inserted 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set early [early_leaf_nets $clock $window {}]
+        if {[llength $early] == 0} {
+            break
+        }
+        delay_leaf_nets $early $delay_cell
+        incr inserted [llength $early]
+    }
+    puts "leaf balance: $inserted delay buffers in $round rounds"
+    return $inserted
+}

@@ -52,10 +52,11 @@ global_route -start_incremental
 # The builder's leaves spread over 60 ps on its own estimate, and the
 # gated line-slot groups moved 21 to 46 ps against the ungated registers
 # between that estimate and run 13's extracted wires, so the tree is
-# balanced again on the routed block. Each early leaf gets a delay buffer
-# ahead of its registers, and the repair below sees the changed leaves.
-# Their new nets have no extracted wires, so they read a few ps fast.
-delay_leaf_nets [early_leaf_nets clk $clock_balance_window_ps {}] $clock_delay_buffer
+# balanced again on the routed block. Each early leaf gets delay buffers
+# ahead of its registers, in rounds, and the repair below sees the
+# changed leaves. Their new nets have no extracted wires, so they read a
+# few ps fast.
+balance_early_leaves clk $clock_balance_window_ps $clock_delay_buffer $clock_balance_rounds
 read_sdc $sdc
 
 # ------------------------------------------------------------------

@@ -99,6 +99,7 @@ set hold_margin_ps       10.0
 set setup_margin_ps      15.0
 set clock_balance_window_ps 10.0
 set clock_delay_buffer   BUFx4_ASAP7_75t_L
+set clock_balance_rounds 3
 set hold_delay_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ------------------------------------------------------------------
