@@ -16,9 +16,10 @@ at 937.5 MHz (1,066.7 ps), with 22 SRAM macros.
 
 ![Routed layout](runs/sakai_pbm_routed.png)
 
-The picture is run 36's frozen database (the timing ECO's, `7_eco`),
-drawn by `flow/image.tcl`, with the mended RTL of the current commit on
-the floorplan and macros of the releases.
+The picture is run 38's frozen database (the timing ECO's, `7_eco`),
+drawn by `flow/image.tcl`: the RTL of both mends on the floorplan and
+macros of the releases, laid out but not yet signed off (Status,
+below).
 
 The specification is `doc/plan.rst`, the ports, registers and ordering rules
 are in `doc/interface.rst`, and `doc/integration.rst` holds the notes for chip
@@ -27,108 +28,103 @@ run that covers each, and `doc/protocol_models.rst` the two Murphi models.
 
 ## Targets and measured results
 
-The figures of the current commit come from run 36
-(`runs/36_tree_swaps.rst`). Run 34 (`runs/34_clean_signoff.rst`) was one
-`make signoff` on a fresh clone of commit 9a35ff0, which holds the
-mended RTL, with `build/` linked to an empty folder. Run 36 is `make
-signoff` on a fresh clone of commit f8b6645, whose flow equals the
-current commit's, with run 34's stages up to `6_final` copied in, so
-that it rebuilt the timing ECO, signed the frozen database off, took the
-write-queue ECO on it, signed that off and built the views of both. The
-commits after 9a35ff0 change no input of the stages up to `6_final`.
-Release 1.1's frozen figures stand beside them. Each figure is the
-sign-off run's unless the row names another source.
+The figures of the current layout come from run 38
+(`runs/38_clean_signoff.rst`), one `make signoff` on a fresh clone of
+commit 949db8c, which holds the RTL of both mends, with `build/` linked
+to an empty folder. It built the block from synthesis, took the
+write-queue ECO on the frozen database and built the views of both, but
+neither database is signed off (Status, below). Release 1.2's figures
+(run 36, frozen database unless named) stand beside them. Each figure is
+the sign-off run's unless the row names another source.
 
-| Target | Specification | Frozen, run 36 | ECO, run 36 | Frozen, release 1.1 (run 32) |
+| Target | Specification | Frozen, run 38 | ECO, run 38 | Release 1.2 (run 36) |
 |---|---|---|---|---|
-| Setup and hold after the clock trees, SS and FF | no negative slack | **not met**: setup -43.0 ps (SS, TNS -63.8 ps), hold +19.5 ps (SS) and +9.0 ps (FF), in run 34's stage, which run 36 reuses; the global route's repair took setup to -10.4 ps | new paths +45.9 ps at SS on the global route after its repair; the block -4.7 ps (SS) after the route and +9.8 ps after its swaps, hold +25.2 ps (SS) and +11.5 ps (FF) | setup +8.3 ps (SS), hold +25.8 ps (SS) and +8.9 ps (FF) |
+| Setup and hold after the clock trees, SS and FF | no negative slack | setup +16.3 ps (SS) and +155.7 ps (FF), hold +29.6 ps (SS) and +8.0 ps (FF) (`reports/4_cts_timing.txt`); the global route ended at -20.9 ps (SS, one endpoint) and the final stage at +1.3 ps | new paths +14.5 ps at SS on placement estimates after their repair; the block -6.9 ps (SS) after the route and +9.4 ps after its swaps, hold +14.8 ps (SS) and +12.6 ps (FF) | **not met**: setup -43.0 ps (SS), in run 34's stage |
 | Global route overflow | none before detailed routing | 0 | 0 | 0 |
 | Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block, 17 passes) | 0 |
-| Setup, extracted parasitics | no negative slack | func +2.9 ps at SS, +150.7 ps at TT, +205.8 ps at FF; shift +596.7, +731.1 and +806.0 ps; TNS 0 | func +9.8 ps at SS, +149.2 ps at TT, +203.6 ps at FF; shift +593.7, +728.7 and +803.5 ps; TNS 0 | func +14.4, +143.3 and +197.2 ps; shift +796.4, +880.3 and +924.0 ps |
-| Hold, extracted parasitics | no negative slack | +24.6 ps at SS, +21.0 ps at TT, +11.3 ps at FF (func and shift); TNS 0 | +25.2 ps at SS, +21.1 ps at TT, +11.5 ps at FF; TNS 0 | +13.4, +15.5 and +10.4 ps |
-| Slew and capacitance | within Liberty's limits | no pin over (worst slew 282.1 ps against 320 ps at SS; capacitance 19.62 fF against 23.04 fF) | no pin over (worst slew 291.6 ps at SS; capacitance 19.83 fF) | no pin over (292.1 ps; 21.02 fF) |
-| Standard cells | about 48,000 (limit 96,000) | 67,312 synthesized, 75,598 placed | 67,574 synthesized from the patched RTL, 76,260 placed (763 added, 101 removed) | 67,092 synthesized, 75,518 placed |
-| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 2,035 | not counted | 2,071 |
-| Cell area | recorded | 11,741.7 um2 | 11,818.9 um2 | 11,740.5 um2 |
+| Setup, extracted parasitics | no negative slack | func +4.8 ps at SS, +118.9 ps at TT, +167.2 ps at FF; shift +571.7, +715.9 and +795.7 ps; TNS 0 | func +9.4 ps at SS, +118.8 ps at TT, +166.3 ps at FF; shift +572.0, +716.1 and +795.8 ps; TNS 0 | func +2.9, +150.7 and +205.8 ps; ECO +9.8 ps at SS |
+| Hold, extracted parasitics | no negative slack | +13.6 ps at SS, +18.8 ps at TT, +12.5 ps at FF (func and shift); TNS 0 | +14.8 ps at SS, +19.4 ps at TT, +12.6 ps at FF; TNS 0 | +24.6, +21.0 and +11.3 ps |
+| Slew and capacitance | within Liberty's limits | no pin over (worst slew 282.9 ps against 320 ps at SS; capacitance 19.98 fF against 23.04 fF) | no pin over (worst slew 291.5 ps at SS; capacitance 19.43 fF at SS) | no pin over (282.1 ps; 19.62 fF) |
+| Standard cells | about 48,000 (limit 96,000) | 67,663 synthesized, 75,988 placed | 68,016 synthesized from the patched RTL, 76,579 placed (695 added, 104 removed) | 67,312 synthesized, 75,598 placed |
+| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 1,921 | not counted | 2,035 |
+| Cell area | recorded | 11,776.7 um2 | 11,846.7 um2 | 11,741.7 um2 |
 | Macros | 22 | 22 | 22 | 22 |
-| SLVT share | at most 25% | 11.5% of synthesized cells, 10.9% of placed cells at placement | not measured | 11.3% and 10.8% |
-| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.48% at the floorplan and 60.15% after the timing ECO (measured) | 60.36% after the ECO (outline frozen) | 56.44% at the floorplan, 60.14% after the timing ECO |
+| SLVT share | at most 25% | 11.5% of synthesized cells, 10.9% of placed cells at placement | not measured | 11.5% and 10.9% |
+| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.57% at the floorplan and 60.24% after the timing ECO (measured) | 60.44% after the ECO (outline frozen) | 56.48% at the floorplan, 60.15% after the timing ECO |
 | Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same (frozen) | the same |
-| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 56.4 ps (SS) and 52.2 ps (FF), insertion 284.9 to 341.3 ps (SS) and 170.3 to 222.5 ps (FF); apb_pclk 12.8 and 14.0 ps, insertion up to 100.5 ps (SS) and 63.1 ps (FF) (`check-clock-trees`) | clk skew 55.8 ps (SS) and 51.5 ps (FF), insertion 286.4 to 342.2 ps (SS) and 170.5 to 222.0 ps (FF); apb_pclk 12.3 and 13.5 ps (`check-clock-trees`) | clk skew 54.7 ps (SS) and 50.6 ps (FF), insertion 312.6 to 367.3 ps (SS) |
-| Port register arrival | within 5% of the period or 30 ps of the mean | 24.8 ps at SS, 25.4 ps at FF (limit 53.3 ps) | 24.1 ps at SS, 25.0 ps at FF | 21.1 ps at SS |
-| Hold buffers on macro inputs | recorded | 185 of 685 after the clock trees | no change | 37 of 469 |
-| Static IR drop per rail | 2% | 1.110% on VDD, 1.374% on VSS (estimate: abstract macros) | 1.099% and 1.374% (estimate) | 1.031% and 1.373% |
-| Power, workload | recorded | 169.2 mW at TT, 146.9 mW of it in the macros (estimate) | 169.3 mW (estimate) | 169.1 mW, 146.9 mW in the macros |
+| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | **not met**: clk skew 74.5 ps (SS) and 72.3 ps (FF), insertion 313.8 to 388.2 ps (SS) and 183.2 to 255.5 ps (FF); apb_pclk 5.4 and 5.8 ps, insertion up to 95.2 ps (SS) (`check-clock-trees`) | **not met**: clk skew 72.8 ps (SS) and 71.0 ps (FF) (`check-clock-trees`) | clk skew 56.4 ps (SS) and 52.2 ps (FF), insertion 284.9 to 341.3 ps (SS) |
+| Port register arrival | within 5% of the period or 30 ps of the mean | 27.6 ps at SS, 22.3 ps at FF in func (limit 53.3 ps) | 24.8 ps at SS, 19.3 ps at FF | 24.8 ps at SS, 25.4 ps at FF |
+| Hold buffers on macro inputs | recorded | 99 of 567 after the clock trees (`reports/4_cts_macro_hold.txt`) | no change | 185 of 685 after the clock trees |
+| Static IR drop per rail | 2% | 1.122% on VDD, 1.373% on VSS (estimate: abstract macros) | 1.123% and 1.373% (estimate) | 1.110% and 1.374% |
+| Power, workload | recorded | 169.3 mW at TT, 146.9 mW of it in the macros (estimate) | 169.4 mW (estimate) | 169.2 mW, 146.9 mW in the macros |
 | DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 | 0 |
 | LVS (connectivity traced from the GDS) | clean | clean | clean | clean |
 | Appends a cycle, sustained workload | at least 1.8, or 0.9 at width 2 | 3.485 (bench run `workload`) | 3.485 on the patched RTL | 3.485 |
 | Lines a cycle, sustained workload | at least 0.45, or 0.225 at width 2 | 0.836 (bench run `workload`) | 0.836 on the patched RTL | 0.836 |
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL | the same |
-| ECO added cells | under 1,000 |  | 763 (510 from the netlist patch, 253 from its repairs), 101 removed, 0 moved by sign-off's frozen check | |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
-| Release bars (`signoff run --release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` (run 36, 04:44 to 05:02) | `SIGNOFF PASS sakai_pbm_eco: 30 passed` (run 36, 05:34 to 05:48) | `SIGNOFF PASS sakai_pbm: 29 passed` |
-| `make signoff` wall time | | 2 h 21 min 30 s for run 34's frozen part from an empty `build/`; run 36 from the timing ECO 1 h 9 min | the ECO stage 1 h 8 min (03:38 to 04:46), its sign-off 19 min when run alone, the views 7 min (run 36) | |
+| ECO added cells | under 1,000 |  | 695 (515 from the netlist patch, 180 from its repairs), 104 removed, 0 moved by sign-off's frozen check | 763, 101 removed |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 27 passed, `crossings` failed (an unlisted crossing, listed since commit 4d7973a) | **SIGNOFF FAIL**: 28 passed, `crossings` failed (the same) | SIGNOFF PASS, 28 checks; ECO 29 |
+| Release bars (`signoff run --release`) | pass | not run | not run | `SIGNOFF PASS sakai_pbm: 29 passed`, `SIGNOFF PASS sakai_pbm_eco: 30 passed` |
+| `make signoff` wall time |  | 2 h 0 min 2 s for the frozen part (08:56:29 to 10:56:31) | the ECO stage 1 h 15 min 47 s (10:57:27 to 12:13:14), its checks and sign-off 20 min 12 s (to 12:33:26), the views 7 min 57 s; the whole run 3 h 45 min 4 s | 2 h 21 min 30 s (run 34's frozen part) |
 
 ## Status
 
-**Release 1.2** (tag `v1.2`) is the mended RTL laid out in run 36,
-with its frozen and ECO databases signed off and their release bars
-passed (`signoff run --release` on each, table above), and the views of
-both built and checked. Release 1.1 (tag `v1.1`) holds the RTL before
-the mends.
+**Release 1.2** (tag `v1.2`) is the last signed-off release: the RTL of
+commit 9a35ff0 laid out in run 36, with its frozen and ECO databases
+signed off, their release bars passed and the views of both built and
+checked (`runs/36_tree_swaps.rst`). The current commit's RTL is not yet
+signed off.
 
-The current commit's RTL mends four faults of release 1.1. Each is shown
-by a run of the directed testbench that fails on release 1.1's RTL and
+The current commit's RTL mends two faults of release 1.2. Each is shown
+by a run of the directed testbench that fails on release 1.2's RTL and
 passes now:
 
-| Fault of release 1.1 | Mend | Run |
+| Fault of release 1.2 | Mend | Runs |
 |---|---|---|
-| Binning stopped for good when the descriptors ran out while the largest-bin table was empty and a bank waited on a refused EMPTY bin | The overflow controller then flushes the bins in turn until the append can take a pair (block specification, section 6.8) | `descriptors_out_table_empty`, `descriptors_out_parked_on_empty` |
-| A bank could finish a third sweep ahead of the notices, which the controller did not count, and the last notice never came | A bank sweeps at most two passes ahead of the notices (section 6.4) | `third_sweep_ahead` |
-| STATUS[4] missed an end-of-pass command held in the tiler link's input register or queue | The command counts from the cycle after its tiler handshake | `end_of_pass_in_link` |
-| A snapshot cut by a short core reset completed with the capture from before the reset | The core's reset flag blocks the load and has a load already made taken again (section 6.10) | `snapshot_cut_by_reset` |
+| Binning stopped for good while partial renders of the next pass, flushed in a bank whose sweep had ended, held overflow slots: the scan of bins outside the largest-bin table waited for every slot to be free | The scan waits only for partial renders of the current pass and passes over banks whose sweep has ended, and a partial render of a later pass never takes the last free slot (block specification, sections 5.5 and 6.8) | `descriptors_out_next_pass_slots`, `descriptors_out_slots_held` |
+| After a short core reset during a snapshot, COMMIT[1] fell, rose again without a write, and the next SNAPSHOT write was lost | The core keeps its reset flag until the APB side returns it, which the APB side does once its three acknowledge stages are empty (section 6.10, interface specification sections 4 and 6) | `snapshot_reset_rewrite` |
 
-Run 34 laid the mended RTL out from an empty `build/`. Run 35 took the
-write-queue ECO on its frozen database. The ECO stage now routes the
-block globally in full before its repair on the global route, since on
-run 34's database the incremental route left a net of the patch reaching
-one of its three pins and the repair stopped there (RSZ-0074). Both
-databases signed off, but `clk` skew at SS was 67.0 and 66.4 ps against
-the plan's 60 ps. The 64 flops of the gated slot
-`u_line_path.u_lane2.g_slot[0]` arrived up to 351.9 ps with every leaf
-buffer already SLVT, while the rest lay within about 49 ps.
+Run 38 (`runs/38_clean_signoff.rst`) is one `make signoff` of commit
+949db8c from an empty `build/`. It laid the mended RTL out, took the
+write-queue ECO on the frozen database and built the views of both, and
+every stage routed with 0 violations, but neither database is signed
+off:
 
-The routed swaps now go up a late gated branch: a late register takes
-the nearest LVT cell on its clock path whose registers are all late, the
-branch's buffers and clock gate once its leaves are SLVT (block
-specification, section 11). Run 36 built the timing ECO again with that
-change on run 34's route. The frozen database differs from run 34's in
-two cells' threshold flavour only, and `clk` skew at SS is 56.4 ps
-(frozen) and 55.8 ps (ECO). Both databases have SIGNOFF PASS, every
-project check passes on both, and `check_views.py` passes on the views
-of both.
+- Sign-off's `crossings` check failed on both databases. The APB side's
+  return of the snapshot reset flag (`snapshot_reset_echo`) reaches the
+  core through a two-stage `pbm_sync`, and the sign-off configurations
+  did not list it. Commit 4d7973a adds it to the handshake's
+  synchronizer entry, and `signoff run --only crossings` then passes on
+  run 38's frozen and ECO databases. CI now runs that check on the
+  placed database (`make flow-crossings`), since `make test-signoff`
+  does not include it. Every other sign-off check passed on both (27 on
+  the frozen database, 28 on the ECO database).
+- `check-clock-trees` failed on both: `clk` skew 74.5 ps at SS and 72.3
+  ps at FF on the frozen database, 72.8 and 71.0 ps on the ECO
+  database, against the plan's 60 ps. Two gated slots of lane 0 arrived
+  60 ps before the median register on the final stage's extraction, and
+  the timing ECO's one delay buffer a leaf left them about 35 ps early.
+  Since commit 70efe3a the leaf balance runs up to three rounds. Its
+  timing ECO stage, run once on a copy of run 38's stages up to
+  `6_final`, left `clk` skew at 57.4 ps (SS) and 58.2 ps (FF), and
+  `check-clock-trees` passed 12 of 12, with setup +6.5 ps and hold +6.9
+  ps at SS on the flow's own extraction (run 38's record, section 5).
+  That trial is not signed off, and the write-queue ECO's route may move
+  skew by a few ps either way.
 
-One of the plan's targets is not met: setup after the clock trees is
--43.0 ps at SS (TNS -63.8 ps), in run 34's clock-tree stage. The stage's
-setup repair ended at +4.4 ps, and its hold repair, which is allowed to
-cost setup, and the legalization after it left -43.0 ps (`logs/4_cts.log`
-of run 34). The global route's repair took it to -10.4 ps and the timing
-ECO to +2.9 ps.
-
-Passed in run 36 on the frozen database: `check-targets` (12 of 12),
-`check-clock-trees`, `scan-shift` (15,459 flops in 8 chains) and
-`four-state`, and on the ECO database `check-clock-trees` and
-`scan-shift`. The main bench, the directed bench
-(`make bench-directed`, five runs), coverage and mutants pass on the
-current commit, and the directed runs also pass on the write-queue
-patch's RTL.
+Passed in run 38 on the frozen database: `check-targets` (12 of 12),
+`scan-shift` (15,470 flops in 8 chains) and `four-state`. The main
+bench, the directed bench (`make bench-directed`, eight runs), coverage
+and mutants pass on the current commit, and the mutants check caught 28
+of 30 mutants overall and 19 of 20 in control logic on both
+configurations in run 38.
 
 Open:
 
-- The setup target after the clock trees, above.
-- `make signoff` has not yet run from an empty `build/` with the current
-  flow. Run 36 reused run 34's stages up to `6_final`, whose inputs are
-  unchanged.
+- Sign-off of the mended RTL: one `make signoff` from an empty `build/`
+  with the commits above has not yet run, so no database of the current
+  RTL is signed off, and release 1.2's RTL has the two faults above.
+- The clock skew target, above, until such a run shows it met.
 - Sign-off's `lock` check holds the main testbench equal to a fixed
   copy, so the runs of the mends stand in a second testbench,
   `tb/sakai_pbm_directed_tb.sv`. `make test` runs it (`make
@@ -139,38 +135,39 @@ Open:
   cycle of a core reset's assertion may hold the capture from before the
   reset (interface specification, section 6). The window is set by the
   synchronizers.
-- Weaknesses of the new runs and one case argued from the RTL are listed
-  in the design review, section 3. `descriptors_out_table_empty` reaches
-  the stall only for the renderer delays of its seed, and
+- Weaknesses of the directed runs and cases argued from the RTL are
+  listed in the design review, section 3. `descriptors_out_table_empty`
+  reaches the stall only for the renderer delays of its seed,
   `descriptors_out_parked_on_empty` builds its state with lists in bank 1
-  too and runs only without watermark and reserve, because the load as
-  first described leaves descriptors free.
-- The flow is not repeatable at placement. `optimize_mirroring` after
-  legalization leaves cells in other orientations from run to run, so a
-  rebuild may end on another database, and which one cannot be told
-  beforehand.
+  too and runs only without watermark and reserve, and the runs of the
+  overflow slots read the number of held slots from the bench's debug
+  prints. The withdrawal of a flush already sent when its bank's sweep
+  ends is argued from the RTL and reached by no run.
+- The flow is not repeatable at placement in every case. `optimize_mirroring`
+  after legalization has left cells in other orientations from run to
+  run, so a rebuild may end on another database. Run 38's clock-tree
+  stage gave the same slack in clean runs of commits 118c5c9 and
+  949db8c, which differ in the README only; the first was cut off by a
+  machine restart.
 - The ECO routes the whole block again, globally and in detail, so the
-  port slack moves, by up to -16.1 ps on `rnd_head_rsp_addr[14]` setup
-  in `func` at SS (integration notes, section 9). The estimate on its
+  port slack moves (integration notes, section 9). The estimate on its
   full global route warns of missing routes to some pins (EST-0350), so
-  its repair there reads those nets without wires (run 35's record).
-- The wider clock swaps moved the port registers' clock arrival: 24.8 ps
-  from the mean at SS against run 34's 20.1 ps (limit 53.3 ps).
-- The ECO's frozen-placement exceptions (`signoff/sakai_pbm_eco_removed.toml`)
-  are generated from one frozen database by `make eco-except` and
-  committed. A rebuild that ends on another database needs them written
-  again.
+  its repair there reads those nets without wires.
 - The ECO's new cells do not stand in the area that the floorplan
   reserved beside the free path. Three attempts that held them there
   missed setup at SS after the route (runs 20, 23 and 25, below); the
   stage places them among the cells that they connect to, and none of
   the signed-off block's cells moved.
 - The scan stitch along the clock trees is longer than the placement
-  stitch, and the workload power did not fall with the hold cells (169.2
-  mW in run 34 against release 1.0.1's 169.1 mW).
+  stitch, and the workload power did not fall with the hold cells.
 - Three mutants survive; their reasons are below.
-- The tags `v1.0`, `v1.0.1` and `v1.1` were not built again after this
-  change. Their commits are unchanged.
+- The tags `v1.0`, `v1.0.1`, `v1.1` and `v1.2` were not built again
+  after these changes. Their commits are unchanged.
+
+Every ECO script of the flow ran in run 38: the timing ECO's leaf
+balance, repair, route and swaps, and the write-queue ECO's patch,
+placement, repair, route and swaps. None became unneeded with the new
+layout.
 
 ### Scan chains along the clock trees
 
@@ -232,8 +229,10 @@ on run 26's route, and run 30 repeats run 28 from an empty `build/`.
 
 The RTL was frozen at commit 950c2e7, and later RTL changes need a reason
 from a report, a review or a failing test. Since then it has changed only
-for the four mends of commits 7681800 and 9a35ff0. The main
-bench of twelve runs and the directed bench of five pass, and so do the
+for the four mends of commits 7681800 and 9a35ff0, the two of commit
+1fd9c4a, and the last-slot reserve register of commit b5a2d63, which
+took a decode off the largest-entry search's path. The main
+bench of twelve runs and the directed bench of eight pass, and so do the
 sign-off tool's coverage and mutants checks. The mutants check catches
 28 of 30 mutants over all modules and 19 of 20 in control logic, and the
 main bench alone, which is what a release run counts, 27 of 30 and 19 of
@@ -255,9 +254,12 @@ On the patched copy the bench, coverage and mutants checks of
 `write_queue` run. The mutants check catches 28 of 30 overall and 19 of 20
 in control logic, with the same three survivors as the frozen design,
 after a phase that holds a free behind each of the 16 queue slots in turn
-caught a slot compare stuck at 0. On run 34's database its netlist patch
-adds 510 cells and removes 101, which `signoff/sakai_pbm_eco_removed.toml`
-lists as exceptions to the frozen placement.
+caught a slot compare stuck at 0. On run 38's database its netlist patch
+adds 515 cells and removes 104. `make eco-except` writes the removed
+cells as exceptions to the frozen placement into the build
+(`build/flow_eco/sakai_pbm/sakai_pbm_eco_removed.toml`), from the patch
+report of the database at hand, ahead of the ECO's sign-off, which
+includes that file.
 
 Three attempts held the new cells in the kept area beside the free path
 and missed setup at SS after the route: run 20 did not route, run 23
@@ -272,8 +274,9 @@ on failing paths or near the slew limit, and late clock tree cells, to
 SLVT in place. Run 27's route of the whole block took `clk` skew to
 60.2 ps against 60 ps through one balance leaf of five registers; the
 leaf swap of commit ed4d6cb brings it to 52.1 ps. In run 36 the stage
-adds 763 cells, moves none, routes with 0 violations and signs off (table
-above).
+added 763 cells, moved none, routed with 0 violations and signed off. In
+run 38 it added 695 cells, moved none and routed with 0 violations, and
+its sign-off failed only on the unlisted crossing (Status, above).
 
 The synthesized netlist has about 66,000 cells against the plan's estimate
 of 48,000, with `APPENDS_PER_CYCLE` at 4. The expander synthesized alone
