@@ -239,10 +239,25 @@ check-clock-trees, clk skew SS / FF    74.5 / 72.3     57.4 / 58.2
 check-clock-trees verdict              FAIL            PASS (12 of 12)
 =====================================  ==============  ==============
 
-The trial's figures are the flow's own. No sign-off run, write-queue ECO
-or views were built on it, and it is not a release candidate: the
-database to release must come from one ``make signoff`` from an empty
-``build/``. Its skew lies 2.6 ps (SS) and 1.8 ps (FF) under the 60 ps
+The trial's GDS was then written and ``signoff run
+signoff/sakai_pbm.toml`` ran on it without ``--record`` (13:20 to
+13:35)::
+
+    SIGNOFF FAIL sakai_pbm (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the design passed, ``crossings`` with the entry of commit
+4d7973a among them: setup +6.5 ps at SS and +181.9 ps at FF, hold +6.9
+ps at SS, +15.1 ps at TT and +11.8 ps at FF, sign-off's skew figure 55.1
+ps and port skew 19.3 ps. The ``record`` check, which ``--record``
+replaces by writing the figures, compared them with release 1.2's in
+``runs/signoff.csv`` and failed on one::
+
+    fail excepted_endpoints: 342, recorded as 338 (within 0.02)
+
+The mended RTL has 342 endpoints under exceptions (run 38's ``make
+signoff`` recorded the same count). No write-queue ECO or views were
+built on the trial, and it is not a release candidate: the database to
+release must come from one ``make signoff`` from an empty ``build/``. Its skew lies 2.6 ps (SS) and 1.8 ps (FF) under the 60 ps
 target, and the write-queue ECO's route of the whole block moved skew by
 -1.7 ps in run 38 and by +4.2 ps in run 27, so the ECO database may miss
 the target by a few ps.

@@ -45,4 +45,4 @@ run,record,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 37,37_cts_setup_repair.rst,clock-tree stage on run 34's placement and clock-tree and global-route stages on a rebuild of 956f8d1 with setup repaired again after the hold repair (margin 15 ps); clock trees +13.8 ps at SS on run 34's placement (run 34: -43.0) and +16.4 ps on the rebuild; global route -6.5 ps (before the second repair -40.5); not routed in detail,-6.5,-47.2,3.5,0,,,
 38,38_clean_signoff.rst,make signoff of 949db8c (both second mends) from an empty build/; clock trees +16.3 ps at SS; routed 0 violations; SIGNOFF FAIL (27 passed; crossings: snapshot_reset_echo unlisted); check-clock-trees fails (clk skew 74.5 ps at SS and 72.3 ps at FF),4.8,0.0,12.5,0,0,11776.7,75988
 38e,38_clean_signoff.rst,write-queue ECO on run 38's frozen database (695 cells added 104 removed 0 moved); routed 0 violations in 17 passes; SIGNOFF FAIL sakai_pbm_eco (28 passed; crossings as 38); check-clock-trees fails (72.8 ps at SS); views checked,9.4,0.0,12.6,0,0,11846.7,76579
-38t,38_clean_signoff.rst,timing ECO stage of 70efe3a (leaf balance in three rounds) on a copy of run 38's stages up to 6_final; flow figures only; clk skew 57.4 ps at SS and 58.2 ps at FF; check-clock-trees passes; not signed off,6.5,0.0,6.9,0,0,,
+38t,38_clean_signoff.rst,timing ECO stage of 70efe3a (leaf balance in three rounds) on a copy of run 38's stages up to 6_final; flow figures only; clk skew 57.4 ps at SS and 58.2 ps at FF; check-clock-trees passes; signoff run without --record: 28 passed and record failed (excepted endpoints 342 against release 1.2's 338),6.5,0.0,6.9,0,0,11793.5,76152

@@ -107,10 +107,13 @@ off:
   Since commit 70efe3a the leaf balance runs up to three rounds. Its
   timing ECO stage, run once on a copy of run 38's stages up to
   `6_final`, left `clk` skew at 57.4 ps (SS) and 58.2 ps (FF), and
-  `check-clock-trees` passed 12 of 12, with setup +6.5 ps and hold +6.9
-  ps at SS on the flow's own extraction (run 38's record, section 5).
-  That trial is not signed off, and the write-queue ECO's route may move
-  skew by a few ps either way.
+  `check-clock-trees` passed 12 of 12. A `signoff run` on that trial
+  database without `--record` passed every check of the design (28),
+  with setup +6.5 ps and hold +6.9 ps at SS, and failed only `record`,
+  which compared the new RTL's 342 excepted endpoints with release 1.2's
+  recorded 338 (run 38's record, section 5). The trial is not a release
+  candidate, and the write-queue ECO's route may move skew by a few ps
+  either way.
 
 Passed in run 38 on the frozen database: `check-targets` (12 of 12),
 `scan-shift` (15,470 flops in 8 chains) and `four-state`. The main
