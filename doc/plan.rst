@@ -926,8 +926,11 @@ before, so that a leaf that one buffer left early gets another. Run 38's
 placement left two gated slots of lane 0 (``g_slot[10]`` and
 ``g_slot[11]``) about 60 ps before the median on the routed block, and
 one buffer each left them about 35 ps early, with ``clk`` skew at SS at
-74.5 ps after the swaps below. Late leaves are left, because moving a leaf up the tree loads the net
-above it and delays its neighbours by about as much as it gains. Only the
+74.5 ps after the swaps below. In run 39 the three rounds buffered 331,
+113 and 41 leaves, and skew came to 54.8 ps at SS. The balance reads the
+arrivals at SS only, and skew at FF was 59.1 ps. Late leaves are left,
+because moving a leaf up the tree loads the net above it and delays its
+neighbours by about as much as it gains. Only the
 changed clock nets are routed again.
 
 The timing ECO and the write-queue ECO both route the whole block again

@@ -46,3 +46,5 @@ run,record,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 38,38_clean_signoff.rst,make signoff of 949db8c (both second mends) from an empty build/; clock trees +16.3 ps at SS; routed 0 violations; SIGNOFF FAIL (27 passed; crossings: snapshot_reset_echo unlisted); check-clock-trees fails (clk skew 74.5 ps at SS and 72.3 ps at FF),4.8,0.0,12.5,0,0,11776.7,75988
 38e,38_clean_signoff.rst,write-queue ECO on run 38's frozen database (695 cells added 104 removed 0 moved); routed 0 violations in 17 passes; SIGNOFF FAIL sakai_pbm_eco (28 passed; crossings as 38); check-clock-trees fails (72.8 ps at SS); views checked,9.4,0.0,12.6,0,0,11846.7,76579
 38t,38_clean_signoff.rst,timing ECO stage of 70efe3a (leaf balance in three rounds) on a copy of run 38's stages up to 6_final; flow figures only; clk skew 57.4 ps at SS and 58.2 ps at FF; check-clock-trees passes; signoff run without --record: 28 passed and record failed (excepted endpoints 342 against release 1.2's 338),6.5,0.0,6.9,0,0,11793.5,76152
+39,39_clean_signoff.rst,make signoff of 597f2d9 (both second mends; crossing listed; leaf balance in three rounds) from an empty build/; routed 0 violations; SIGNOFF PASS sakai_pbm (28 checks); check-clock-trees passes (clk skew 54.8 ps at SS and 59.1 ps at FF); every project check passes,16.9,0.0,7.9,0,0,11789.7,76127
+39e,39_clean_signoff.rst,write-queue ECO on run 39's frozen database (644 cells added 104 removed 0 moved); routed 0 violations in 14 passes; SIGNOFF PASS sakai_pbm_eco (29 checks); check-clock-trees passes (53.1 ps at SS and 59.5 ps at FF); views checked,7.2,0.0,7.7,0,0,11854.0,76667

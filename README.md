@@ -16,10 +16,8 @@ at 937.5 MHz (1,066.7 ps), with 22 SRAM macros.
 
 ![Routed layout](runs/sakai_pbm_routed.png)
 
-The picture is run 38's frozen database (the timing ECO's, `7_eco`),
-drawn by `flow/image.tcl`: the RTL of both mends on the floorplan and
-macros of the releases, laid out but not yet signed off (Status,
-below).
+The picture is run 39's frozen database (the timing ECO's, `7_eco`),
+drawn by `flow/image.tcl`: release 1.3, signed off (Status, below).
 
 The specification is `doc/plan.rst`, the ports, registers and ordering rules
 are in `doc/interface.rst`, and `doc/integration.rst` holds the notes for chip
@@ -28,106 +26,100 @@ run that covers each, and `doc/protocol_models.rst` the two Murphi models.
 
 ## Targets and measured results
 
-The figures of the current layout come from run 38
-(`runs/38_clean_signoff.rst`), one `make signoff` on a fresh clone of
-commit 949db8c, which holds the RTL of both mends, with `build/` linked
-to an empty folder. It built the block from synthesis, took the
-write-queue ECO on the frozen database and built the views of both, but
-neither database is signed off (Status, below). Release 1.2's figures
-(run 36, frozen database unless named) stand beside them. Each figure is
-the sign-off run's unless the row names another source.
+The figures come from run 39 (`runs/39_clean_signoff.rst`), one `make
+signoff` on a fresh clone of commit 597f2d9 with `build/` linked to an
+empty folder. It built the block from synthesis, signed off the frozen
+database, took the write-queue ECO on it, signed that off and built the
+views of both. Each figure is the sign-off run's unless the row names
+another source.
 
-| Target | Specification | Frozen, run 38 | ECO, run 38 | Release 1.2 (run 36) |
-|---|---|---|---|---|
-| Setup and hold after the clock trees, SS and FF | no negative slack | setup +16.3 ps (SS) and +155.7 ps (FF), hold +29.6 ps (SS) and +8.0 ps (FF) (`reports/4_cts_timing.txt`); the global route ended at -20.9 ps (SS, one endpoint) and the final stage at +1.3 ps | new paths +14.5 ps at SS on placement estimates after their repair; the block -6.9 ps (SS) after the route and +9.4 ps after its swaps, hold +14.8 ps (SS) and +12.6 ps (FF) | **not met**: setup -43.0 ps (SS), in run 34's stage |
-| Global route overflow | none before detailed routing | 0 | 0 | 0 |
-| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block, 17 passes) | 0 |
-| Setup, extracted parasitics | no negative slack | func +4.8 ps at SS, +118.9 ps at TT, +167.2 ps at FF; shift +571.7, +715.9 and +795.7 ps; TNS 0 | func +9.4 ps at SS, +118.8 ps at TT, +166.3 ps at FF; shift +572.0, +716.1 and +795.8 ps; TNS 0 | func +2.9, +150.7 and +205.8 ps; ECO +9.8 ps at SS |
-| Hold, extracted parasitics | no negative slack | +13.6 ps at SS, +18.8 ps at TT, +12.5 ps at FF (func and shift); TNS 0 | +14.8 ps at SS, +19.4 ps at TT, +12.6 ps at FF; TNS 0 | +24.6, +21.0 and +11.3 ps |
-| Slew and capacitance | within Liberty's limits | no pin over (worst slew 282.9 ps against 320 ps at SS; capacitance 19.98 fF against 23.04 fF) | no pin over (worst slew 291.5 ps at SS; capacitance 19.43 fF at SS) | no pin over (282.1 ps; 19.62 fF) |
-| Standard cells | about 48,000 (limit 96,000) | 67,663 synthesized, 75,988 placed | 68,016 synthesized from the patched RTL, 76,579 placed (695 added, 104 removed) | 67,312 synthesized, 75,598 placed |
-| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 1,921 | not counted | 2,035 |
-| Cell area | recorded | 11,776.7 um2 | 11,846.7 um2 | 11,741.7 um2 |
-| Macros | 22 | 22 | 22 | 22 |
-| SLVT share | at most 25% | 11.5% of synthesized cells, 10.9% of placed cells at placement | not measured | 11.5% and 10.9% |
-| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.57% at the floorplan and 60.24% after the timing ECO (measured) | 60.44% after the ECO (outline frozen) | 56.48% at the floorplan, 60.15% after the timing ECO |
-| Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same (frozen) | the same |
-| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | **not met**: clk skew 74.5 ps (SS) and 72.3 ps (FF), insertion 313.8 to 388.2 ps (SS) and 183.2 to 255.5 ps (FF); apb_pclk 5.4 and 5.8 ps, insertion up to 95.2 ps (SS) (`check-clock-trees`) | **not met**: clk skew 72.8 ps (SS) and 71.0 ps (FF) (`check-clock-trees`) | clk skew 56.4 ps (SS) and 52.2 ps (FF), insertion 284.9 to 341.3 ps (SS) |
-| Port register arrival | within 5% of the period or 30 ps of the mean | 27.6 ps at SS, 22.3 ps at FF in func (limit 53.3 ps) | 24.8 ps at SS, 19.3 ps at FF | 24.8 ps at SS, 25.4 ps at FF |
-| Hold buffers on macro inputs | recorded | 99 of 567 after the clock trees (`reports/4_cts_macro_hold.txt`) | no change | 185 of 685 after the clock trees |
-| Static IR drop per rail | 2% | 1.122% on VDD, 1.373% on VSS (estimate: abstract macros) | 1.123% and 1.373% (estimate) | 1.110% and 1.374% |
-| Power, workload | recorded | 169.3 mW at TT, 146.9 mW of it in the macros (estimate) | 169.4 mW (estimate) | 169.2 mW, 146.9 mW in the macros |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 | 0 |
-| LVS (connectivity traced from the GDS) | clean | clean | clean | clean |
-| Appends a cycle, sustained workload | at least 1.8, or 0.9 at width 2 | 3.485 (bench run `workload`) | 3.485 on the patched RTL | 3.485 |
-| Lines a cycle, sustained workload | at least 0.45, or 0.225 at width 2 | 0.836 (bench run `workload`) | 0.836 on the patched RTL | 0.836 |
-| Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL | the same |
-| ECO added cells | under 1,000 |  | 695 (515 from the netlist patch, 180 from its repairs), 104 removed, 0 moved by sign-off's frozen check | 763, 101 removed |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 27 passed, `crossings` failed (an unlisted crossing, listed since commit 4d7973a) | **SIGNOFF FAIL**: 28 passed, `crossings` failed (the same) | SIGNOFF PASS, 28 checks; ECO 29 |
-| Release bars (`signoff run --release`) | pass | not run | not run | `SIGNOFF PASS sakai_pbm: 29 passed`, `SIGNOFF PASS sakai_pbm_eco: 30 passed` |
-| `make signoff` wall time |  | 2 h 0 min 2 s for the frozen part (08:56:29 to 10:56:31) | the ECO stage 1 h 15 min 47 s (10:57:27 to 12:13:14), its checks and sign-off 20 min 12 s (to 12:33:26), the views 7 min 57 s; the whole run 3 h 45 min 4 s | 2 h 21 min 30 s (run 34's frozen part) |
+| Target | Specification | Frozen, run 39 | ECO, run 39 |
+|---|---|---|---|
+| Setup and hold after the clock trees, SS and FF | no negative slack | setup +16.3 ps (SS) and +155.7 ps (FF), hold +29.6 ps (SS) and +8.0 ps (FF) (`reports/4_cts_timing.txt`); the global route ended at -20.1 ps (SS) and the final stage at -15.4 ps, both repaired by the timing ECO | new paths +65.5 ps at SS on placement estimates and +37.8 ps on the global route after their repair; the block +7.2 ps (SS) after the route, hold +12.7 ps (SS) and +7.7 ps (FF) |
+| Global route overflow | none before detailed routing | 0 | 0 |
+| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block, 14 passes) |
+| Setup, extracted parasitics | no negative slack | func +16.9 ps at SS, +137.1 ps at TT, +188.4 ps at FF; shift +562.8, +707.7 and +789.1 ps; TNS 0 | func +7.2 ps at SS, +132.0 ps at TT, +185.1 ps at FF; shift +561.8, +706.9 and +788.4 ps; TNS 0 |
+| Hold, extracted parasitics | no negative slack | +10.3 ps at SS, +17.6 ps at TT, +7.9 ps at FF (func and shift); TNS 0 | +12.7 ps at SS, +14.1 ps at TT, +7.7 ps at FF; TNS 0 |
+| Slew and capacitance | within Liberty's limits | no pin over (worst slew 297.5 ps against 320 ps at SS; capacitance 20.45 fF against 23.04 fF) | no pin over (worst slew 305.5 ps at SS; capacitance 21.08 fF) |
+| Standard cells | about 48,000 (limit 96,000) | 67,663 synthesized, 76,127 placed | 68,016 synthesized from the patched RTL, 76,667 placed (644 added, 104 removed) |
+| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 1,981 | not counted |
+| Cell area | recorded | 11,789.7 um2 | 11,854.0 um2 |
+| Macros | 22 | 22 | 22 |
+| SLVT share | at most 25% | 11.5% of synthesized cells, 10.9% of placed cells at placement | not measured |
+| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.57% at the floorplan and 60.28% after the timing ECO (measured) | 60.46% after the ECO (outline frozen) |
+| Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same (frozen) |
+| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 54.8 ps (SS) and 59.1 ps (FF), insertion 334.9 to 389.6 ps (SS) and 197.0 to 256.1 ps (FF); apb_pclk 5.3 and 5.7 ps, insertion up to 95.4 ps (SS) (`check-clock-trees`) | clk skew 53.1 ps (SS) and 59.5 ps (FF), insertion 337.5 to 390.6 ps (SS) and 197.5 to 256.9 ps (FF); apb_pclk 5.4 and 5.7 ps (`check-clock-trees`) |
+| Port register arrival | within 5% of the period or 30 ps of the mean | 19.3 ps at SS, 17.2 ps at FF in func (limit 53.3 ps) | 20.6 ps at SS, 17.7 ps at FF |
+| Hold buffers on macro inputs | recorded | 99 of 567 after the clock trees (`reports/4_cts_macro_hold.txt`) | no change |
+| Static IR drop per rail | 2% | 1.108% on VDD, 1.372% on VSS (estimate: abstract macros) | 1.109% and 1.372% (estimate) |
+| Power, workload | recorded | 169.3 mW at TT, 146.9 mW of it in the macros (estimate) | 169.3 mW (estimate) |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 |
+| LVS (connectivity traced from the GDS) | clean | clean | clean |
+| Appends a cycle, sustained workload | at least 1.8, or 0.9 at width 2 | 3.485 (bench run `workload`) | 3.485 on the patched RTL |
+| Lines a cycle, sustained workload | at least 0.45, or 0.225 at width 2 | 0.836 (bench run `workload`) | 0.836 on the patched RTL |
+| Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL |
+| ECO added cells | under 1,000 |  | 644 (515 from the netlist patch, 129 from its repairs), 104 removed, 0 moved by sign-off's frozen check |
+| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS sakai_pbm: 28 passed` | `SIGNOFF PASS sakai_pbm_eco: 29 passed` |
+| Release bars (`signoff run --release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed`, `record` among them | `SIGNOFF PASS sakai_pbm_eco: 30 passed` |
+| `make signoff` wall time |  | 1 h 55 min 11 s for the frozen part (14:36:46 to 16:31:57) | the ECO stage 1 h 4 min 16 s (to 17:36:13), its checks and sign-off 17 min 47 s (to 17:54:00), the views 5 min 40 s; the whole run 3 h 22 min 54 s |
 
 ## Status
 
-**Release 1.2** (tag `v1.2`) is the last signed-off release: the RTL of
-commit 9a35ff0 laid out in run 36, with its frozen and ECO databases
-signed off, their release bars passed and the views of both built and
-checked (`runs/36_tree_swaps.rst`). The current commit's RTL is not yet
-signed off.
+**Release 1.3** (tag `v1.3`) is signed off. Run 39
+(`runs/39_clean_signoff.rst`), one `make signoff` of commit 597f2d9 from
+an empty `build/`, gave SIGNOFF PASS on the frozen database (28 checks)
+and on the write-queue ECO database (29 checks), every project check
+that the target runs passed, and the views of both were built and
+checked. `make release` then passed the release bars on both (29 and 30 checks) in the same clone, alone, from 18:01:05 to 18:26:25. The tag's commit differs from commit
+597f2d9 in the README, the documents and `runs/` only.
 
-The current commit's RTL mends two faults of release 1.2. Each is shown
-by a run of the directed testbench that fails on release 1.2's RTL and
-passes now:
+Release 1.3 mends two faults of release 1.2 (tag `v1.2`, run 36). Each
+is shown by a run of the directed testbench that fails on release 1.2's
+RTL and passes now:
 
 | Fault of release 1.2 | Mend | Runs |
 |---|---|---|
 | Binning stopped for good while partial renders of the next pass, flushed in a bank whose sweep had ended, held overflow slots: the scan of bins outside the largest-bin table waited for every slot to be free | The scan waits only for partial renders of the current pass and passes over banks whose sweep has ended, and a partial render of a later pass never takes the last free slot (block specification, sections 5.5 and 6.8) | `descriptors_out_next_pass_slots`, `descriptors_out_slots_held` |
 | After a short core reset during a snapshot, COMMIT[1] fell, rose again without a write, and the next SNAPSHOT write was lost | The core keeps its reset flag until the APB side returns it, which the APB side does once its three acknowledge stages are empty (section 6.10, interface specification sections 4 and 6) | `snapshot_reset_rewrite` |
 
-Run 38 (`runs/38_clean_signoff.rst`) is one `make signoff` of commit
-949db8c from an empty `build/`. It laid the mended RTL out, took the
-write-queue ECO on the frozen database and built the views of both, and
-every stage routed with 0 violations, but neither database is signed
-off:
+Run 38 (`runs/38_clean_signoff.rst`), the first `make signoff` of the
+mended RTL, routed both databases with 0 violations but failed in two
+places, and run 39 is the same RTL after both fixes:
 
-- Sign-off's `crossings` check failed on both databases. The APB side's
-  return of the snapshot reset flag (`snapshot_reset_echo`) reaches the
-  core through a two-stage `pbm_sync`, and the sign-off configurations
-  did not list it. Commit 4d7973a adds it to the handshake's
-  synchronizer entry, and `signoff run --only crossings` then passes on
-  run 38's frozen and ECO databases. CI now runs that check on the
-  placed database (`make flow-crossings`), since `make test-signoff`
-  does not include it. Every other sign-off check passed on both (27 on
-  the frozen database, 28 on the ECO database).
-- `check-clock-trees` failed on both: `clk` skew 74.5 ps at SS and 72.3
-  ps at FF on the frozen database, 72.8 and 71.0 ps on the ECO
-  database, against the plan's 60 ps. Two gated slots of lane 0 arrived
-  60 ps before the median register on the final stage's extraction, and
-  the timing ECO's one delay buffer a leaf left them about 35 ps early.
-  Since commit 70efe3a the leaf balance runs up to three rounds. Its
-  timing ECO stage, run once on a copy of run 38's stages up to
-  `6_final`, left `clk` skew at 57.4 ps (SS) and 58.2 ps (FF), and
-  `check-clock-trees` passed 12 of 12. A `signoff run` on that trial
-  database without `--record` passed every check of the design (28),
-  with setup +6.5 ps and hold +6.9 ps at SS, and failed only `record`,
-  which compared the new RTL's 342 excepted endpoints with release 1.2's
-  recorded 338 (run 38's record, section 5). The trial is not a release
-  candidate, and the write-queue ECO's route may move skew by a few ps
-  either way.
+- Sign-off's `crossings` check found the APB side's return of the
+  snapshot reset flag (`snapshot_reset_echo`, synchronized into `clk`
+  by a two-stage `pbm_sync`) unlisted. Commit 4d7973a lists it in the
+  handshake's synchronizer entry of both sign-off configurations, and
+  CI runs that check on the placed database since commit b2d9694 (`make
+  flow-crossings`), because `make test-signoff` does not include it.
+- `check-clock-trees` found `clk` skew at 74.5 ps (SS) against the
+  plan's 60 ps, because two gated slots of lane 0 stayed about 35 ps
+  early after one leaf-balance buffer. Since commit 70efe3a the timing
+  ECO's leaf balance runs up to three rounds (485 buffers in run 39),
+  and skew came to 54.8 ps at SS.
 
-Passed in run 38 on the frozen database: `check-targets` (12 of 12),
-`scan-shift` (15,470 flops in 8 chains) and `four-state`. The main
-bench, the directed bench (`make bench-directed`, eight runs), coverage
-and mutants pass on the current commit, and the mutants check caught 28
-of 30 mutants overall and 19 of 20 in control logic on both
-configurations in run 38.
+Passed in run 39 on the frozen database: `check-targets` (12 of 12),
+`check-clock-trees` (12 of 12), `scan-shift` (15,470 flops in 8 chains)
+and `four-state`, and on the ECO database `check-clock-trees` and
+`scan-shift`. Both sign-off runs passed the main bench's twelve runs,
+and the coverage and mutants checks, which count the directed bench's
+eight runs too. The mutants check caught 28 of 30 mutants overall and
+19 of 20 in control logic on both configurations. The directed bench
+itself (`make bench-directed`) runs in `make test`, and passed in the CI
+rehearsal of commit 597f2d9.
 
 Open:
 
-- Sign-off of the mended RTL: one `make signoff` from an empty `build/`
-  with the commits above has not yet run, so no database of the current
-  RTL is signed off, and release 1.2's RTL has the two faults above.
-- The clock skew target, above, until such a run shows it met.
+- `clk` skew at FF lies close to the plan's 60 ps: 59.1 ps on the frozen
+  database and 59.5 ps on the ECO database. The leaf balance and the
+  leaf swaps of both ECO stages judge the arrivals at SS only, where the
+  earliest registers at FF (the data registers of the gated slot
+  `u_line_path.u_lane2.g_slot[5]`) are not among the earliest. A
+  rebuild that routes a few leaves differently may miss the target at
+  FF.
+- The write-queue ECO's swap session left one pin over the flow's own
+  304 ps slew margin (305.5 ps at SS on `eco_wq_092159/B`, against
+  Liberty's 320 ps), and swapped no cell.
 - Sign-off's `lock` check holds the main testbench equal to a fixed
   copy, so the runs of the mends stand in a second testbench,
   `tb/sakai_pbm_directed_tb.sv`. `make test` runs it (`make
@@ -148,10 +140,10 @@ Open:
   ends is argued from the RTL and reached by no run.
 - The flow is not repeatable at placement in every case. `optimize_mirroring`
   after legalization has left cells in other orientations from run to
-  run, so a rebuild may end on another database. Run 38's clock-tree
-  stage gave the same slack in clean runs of commits 118c5c9 and
-  949db8c, which differ in the README only; the first was cut off by a
-  machine restart.
+  run, so a rebuild may end on another database. Runs 38 and 39, whose
+  commits differ only in the timing ECO and the sign-off configurations,
+  gave the same clock-tree stage but differed from the global route on
+  (-20.9 ps and -20.1 ps of setup at SS at its end).
 - The ECO routes the whole block again, globally and in detail, so the
   port slack moves (integration notes, section 9). The estimate on its
   full global route warns of missing routes to some pins (EST-0350), so
@@ -167,10 +159,11 @@ Open:
 - The tags `v1.0`, `v1.0.1`, `v1.1` and `v1.2` were not built again
   after these changes. Their commits are unchanged.
 
-Every ECO script of the flow ran in run 38: the timing ECO's leaf
+Every ECO script of the flow ran in run 39: the timing ECO's leaf
 balance, repair, route and swaps, and the write-queue ECO's patch,
-placement, repair, route and swaps. None became unneeded with the new
-layout.
+placement, repair, route and swaps. The write-queue ECO's swap session
+changed no cell in run 39, but it swapped 34 cells in run 38, so none
+became unneeded.
 
 ### Scan chains along the clock trees
 
@@ -257,7 +250,7 @@ On the patched copy the bench, coverage and mutants checks of
 `write_queue` run. The mutants check catches 28 of 30 overall and 19 of 20
 in control logic, with the same three survivors as the frozen design,
 after a phase that holds a free behind each of the 16 queue slots in turn
-caught a slot compare stuck at 0. On run 38's database its netlist patch
+caught a slot compare stuck at 0. On run 39's database its netlist patch
 adds 515 cells and removes 104. `make eco-except` writes the removed
 cells as exceptions to the frozen placement into the build
 (`build/flow_eco/sakai_pbm/sakai_pbm_eco_removed.toml`), from the patch
@@ -278,8 +271,9 @@ SLVT in place. Run 27's route of the whole block took `clk` skew to
 60.2 ps against 60 ps through one balance leaf of five registers; the
 leaf swap of commit ed4d6cb brings it to 52.1 ps. In run 36 the stage
 added 763 cells, moved none, routed with 0 violations and signed off. In
-run 38 it added 695 cells, moved none and routed with 0 violations, and
-its sign-off failed only on the unlisted crossing (Status, above).
+run 38 it added 695 cells and routed with 0 violations, and its
+sign-off failed only on the unlisted crossing (Status, above). In run 39
+it added 644 cells, moved none, routed with 0 violations and signed off.
 
 The synthesized netlist has about 66,000 cells against the plan's estimate
 of 48,000, with `APPENDS_PER_CYCLE` at 4. The expander synthesized alone
