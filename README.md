@@ -83,20 +83,11 @@ RTL and passes now:
 | After a short core reset during a snapshot, COMMIT[1] fell, rose again without a write, and the next SNAPSHOT write was lost | The core keeps its reset flag until the APB side returns it, which the APB side does once its three acknowledge stages are empty (section 6.10, interface specification sections 4 and 6) | `snapshot_reset_rewrite` |
 
 Run 38 (`runs/38_clean_signoff.rst`), the first `make signoff` of the
-mended RTL, routed both databases with 0 violations but failed in two
-places, and run 39 is the same RTL after both fixes:
-
-- Sign-off's `crossings` check found the APB side's return of the
-  snapshot reset flag (`snapshot_reset_echo`, synchronized into `clk`
-  by a two-stage `pbm_sync`) unlisted. Commit 4d7973a lists it in the
-  handshake's synchronizer entry of both sign-off configurations, and
-  CI runs that check on the placed database since commit b2d9694 (`make
-  flow-crossings`), because `make test-signoff` does not include it.
-- `check-clock-trees` found `clk` skew at 74.5 ps (SS) against the
-  plan's 60 ps, because two gated slots of lane 0 stayed about 35 ps
-  early after one leaf-balance buffer. Since commit 70efe3a the timing
-  ECO's leaf balance runs up to three rounds (485 buffers in run 39),
-  and skew came to 54.8 ps at SS.
+mended RTL, failed on a crossing that the sign-off configurations did
+not list and on `clk` skew (74.5 ps at SS). Commit 4d7973a lists the
+crossing, commit b2d9694 runs that check in CI on the placed database
+(`make flow-crossings`), and commit 70efe3a runs the timing ECO's leaf
+balance in up to three rounds.
 
 Passed in run 39 on the frozen database: `check-targets` (12 of 12),
 `check-clock-trees` (12 of 12), `scan-shift` (15,470 flops in 8 chains)
