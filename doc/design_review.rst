@@ -27,19 +27,22 @@ title and section.
 +=====+==========================================+==========+==========================================+==============================+
 | R1  | Under an even full-screen load with      | High     | A descriptor reserve is a second         | ``descriptors_out_table_empt |
 |     | chunks doubling from 2 KB, two chunks a  |          | overflow watermark. Bins are ranked by   | y``, ``descriptors_out_parke |
-|     | bin use all 1,024 descriptors with 3 MB  |          | the memory they hold, which grows with   | d_on_empty``,                |
-|     | of the pool in use. The next chunk       |          | the descriptors they hold. The growth    | ``descriptors_out_next_pass_ |
-|     | switch stalls its bank and holds the     |          | steps (2, 8, 32 and 64 KB) are derived   | slots`` and                  |
-|     | tiler link, so end of pass never         |          | from the 32 KB average chunk that the    | ``descriptors_out_slots_held |
-|     | arrives, no partial render is asked for, |          | pool needs. When a parked append waits   | `` (directed testbench),     |
-|     | and nothing is freed.                    |          | with no eligible table bin and no        | ``descriptor_load``          |
-|     |                                          |          | partial render of the current pass in    |                              |
+|     | bin use all 1,024 descriptors with 3 MB  |          | the memory they hold, which grows with   | d_on_empty``, ``descriptors_ |
+|     | of the pool in use. The next chunk       |          | the descriptors they hold. The growth    | out_next_pass_slots``, ``des |
+|     | switch stalls its bank and holds the     |          | steps (2, 8, 32 and 64 KB) are derived   | criptors_out_slots_held``    |
+|     | tiler link, so end of pass never         |          | from the 32 KB average chunk that the    | and ``descriptors_out_ended_ |
+|     | arrives, no partial render is asked for, |          | pool needs. When a parked append waits   | banks_pairs`` (directed      |
+|     | and nothing is freed.                    |          | with no eligible table bin and no        | testbench),                  |
+|     |                                          |          | partial render of the current pass in    | ``descriptor_load``          |
 |     |                                          |          | flight, the bins of the banks still in   |                              |
 |     |                                          |          | that pass are flushed in turn, so the    |                              |
 |     |                                          |          | OPEN lists outside the table free their  |                              |
 |     |                                          |          | descriptors. Partial renders of a later  |                              |
 |     |                                          |          | pass never take the last free slot       |                              |
-|     |                                          |          | (section 6.8).                           |                              |
+|     |                                          |          | (section 6.8), and while a parked append |                              |
+|     |                                          |          | of the current pass waits, the banks     |                              |
+|     |                                          |          | whose sweep has ended are offered no     |                              |
+|     |                                          |          | pair (section 6.7).                      |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | R2  | The tiler outruns the renderer until the | High     | An append that cannot get a chunk is     | ``slow_renderer``, and       |
 |     | pool is empty, and every bank stalls at  |          | parked, and flushes and head fetches     | ``watermark`` (phase         |
@@ -282,6 +285,15 @@ fails a run, and each is kept open here.
 - The withdrawal of a flush whose bank ends its sweep between the send
   and the bank's handshake (section 6.8) is argued from the RTL. No run
   reaches it.
+- By reading the RTL, the hold on pair offers of section 6.7 follows a
+  bank's park by two cycles, so a pair formed before the flushes can
+  still reach a bank whose sweep has ended in that window. Pairs that the
+  flushes free come later, since each needs a flush, a render and its
+  tile-completes. The tracker also forms up to eight list-start pairs
+  and one pair of each of classes 1 to 3 ahead of any want, and each
+  takes a free descriptor whatever the parked append's class. An
+  append parked on one class may therefore wait for further flushes until
+  those are full. No run builds either state.
 - By reading the RTL, the scan of section 6.8 finds memory only in OPEN
   lists. If a bank parks while every other descriptor is in lists that
   other banks' sweeps have already closed, binning waits for the renderer

@@ -262,7 +262,9 @@ so an append can park with no descriptor free while every other descriptor
 belongs to an OPEN list that the largest-bin table does not hold. The
 controller then flushes bins in turn until the append can take a pair
 (section 6.8). Partial renders of the next pass, which wait for the notice
-of the current one, do not hold this up.
+of the current one, do not hold this up, and the pairs that the flushes
+free are offered only to the banks still in the current pass (section
+6.7).
 
 5.6 List start offset
 ---------------------
@@ -460,7 +462,12 @@ chunks ready for the tracker. After reset the allocator writes rows 0 to
 The descriptor macro has one port, so a descriptor update is a read and a
 write of its row, two cycles. The free list is 1,024 flops with a pipelined
 find-first-set. The tracker joins a chunk of each class with a free
-descriptor and offers the pair to the banks that want that class. A class-0
+descriptor and offers the pair to the banks that want that class, in turn.
+While a bank of the current pass holds a parked append, the banks whose
+sweep of that pass has ended are offered no pair of any class, because
+their lists free nothing before the notice, which waits for the parked
+bank. The overflow controller gives the tracker this hold for each bank
+from a flop, two cycles after the bank reports the park. A class-0
 pair's descriptor is written at once, so list-start pairs are delivered at
 up to one a cycle and the start of a pass does not stall the banks. A link
 reads the previous descriptor for its head unit and writes the new one. A
@@ -501,9 +508,10 @@ It passes over the bins of banks whose sweep of the current pass has
 ended, whose lists can free nothing before the notice, and bins that
 already have a partial render in flight. A bin that is not OPEN refuses
 and is passed. An OPEN bin is flushed and rendered as usual, and the scan
-resumes after its list has been freed if the append is still parked. A
-refusal therefore stalls the controller only while no OPEN bin of the
-current pass holds memory.
+resumes after its list has been freed if the append is still parked.
+The pairs that such flushes free go to the banks of the current pass
+only (section 6.7). A refusal therefore stalls the controller only while
+no OPEN bin of the current pass holds memory.
 
 Flushes are tagged with their pass by counting sweeps. Each bank keeps a
 count of its end-of-pass sweeps that have finished but whose notice has not

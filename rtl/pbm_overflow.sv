@@ -57,6 +57,8 @@ module pbm_overflow
   output logic [MASK_W-1:0]             pr_mask,
   output logic                          pr_restore,
 
+  output logic [BANKS-1:0]              pair_hold,
+
   output logic                          eop_pending
 );
 
@@ -412,6 +414,19 @@ module pbm_overflow
     for (int b = 0; b < BANKS; b++) begin
       bank_later[b]    = (sweep_count[b] != 2'd0) | sweep_rise[b];
       bank_reserved[b] = slot_free_one & bank_later[b];
+    end
+  end
+
+  // A parked append of the current pass waits for memory that its own
+  // pass's flushes free, and the lists of a bank whose sweep has ended
+  // free nothing before the current notice. While such an append is
+  // parked, the tracker therefore offers pairs of every class only to the
+  // banks still in the current pass.
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      pair_hold <= '0;
+    end else begin
+      pair_hold <= bank_later & {BANKS{|(parked_q & ~bank_later)}};
     end
   end
 

@@ -18,6 +18,7 @@ module pbm_tracker
   output logic [ORDER_W-1:0]          free_order,
 
   input  logic [BANKS*CLASSES-1:0]    pair_want,
+  input  logic [BANKS-1:0]            pair_hold,
   output logic [BANKS-1:0]            pair_valid,
   input  logic [BANKS-1:0]            pair_ready,
   output logic [1:0]                  pair_class,
@@ -865,7 +866,8 @@ module pbm_tracker
   // Each bank's class is chosen beside the bank arbitration
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_classes[b] = want[b*CLASSES +: CLASSES] & class_have & ~offered[b*CLASSES +: CLASSES];
+      bank_classes[b] = want[b*CLASSES +: CLASSES] & class_have & ~offered[b*CLASSES +: CLASSES]
+                      & ~{CLASSES{pair_hold[b]}};
       bank_request[b] = bank_classes[b] != '0;
       bank_class[b]   = 2'd0;
       for (int c = CLASSES - 1; c >= 1; c--) begin

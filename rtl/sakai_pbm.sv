@@ -146,6 +146,7 @@ module sakai_pbm
   logic [DESC_W:0]               free_descs;
 
   logic [BANKS*CLASSES-1:0]      pair_want;
+  logic [BANKS-1:0]              pair_hold;
   logic [BANKS-1:0]              pair_valid;
   logic [BANKS-1:0]              pair_ready;
   logic [1:0]                    pair_class;
@@ -661,6 +662,7 @@ module sakai_pbm
     .free_unit         (free_unit),
     .free_order        (free_order),
     .pair_want         (pair_want),
+    .pair_hold         (pair_hold),
     .pair_valid        (pair_valid),
     .pair_ready        (pair_ready),
     .pair_class        (pair_class),
@@ -746,6 +748,7 @@ module sakai_pbm
     .pr_head_unit       (pr_head_unit),
     .pr_mask            (pr_mask),
     .pr_restore         (pr_restore),
+    .pair_hold          (pair_hold),
     .eop_pending        (eop_pending)
   );
 
