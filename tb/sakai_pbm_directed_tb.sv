@@ -2059,6 +2059,254 @@ module sakai_pbm_directed_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Phase: descriptors out with ended banks waiting for pairs
+  // ------------------------------------------------------------------
+
+  localparam int ENDED_TWO_ROUNDS   = 256;
+  localparam int ENDED_THREE_ROUNDS = 1024;
+  localparam int ENDED_FOUR_ROUNDS  = 4096;
+  localparam int ENDED_FREE_MOST    = 17;
+  localparam int ENDED_LAST_COLUMN  = 27;
+  localparam int ENDED_LAST_ROW     = 9;
+  localparam int ENDED_STALL        = 8000;
+  localparam int ENDED_SWEEP_WAIT   = 20000;
+
+  // Bank 3 opens as many list starts as there are free descriptors, its
+  // own two pairs and the tracker's eight prepared ones, then parks on the
+  // next.
+  localparam int ENDED_HELD_PAIRS   = 11;
+  localparam int ENDED_SIDE_STARTS  = 3;
+
+  // The stall watchdog ends a run after 20,000 cycles with no transfer, so
+  // (0, 1) is fetched 15,000 cycles after the last write, and the wait for
+  // notice 1 stays below the watchdog so that a hang ends on this run's
+  // own message.
+  localparam int ENDED_LATE_FETCH   = 15000;
+  localparam int ENDED_NOTICE_WAIT  = 15000;
+
+  // descriptors_out_ended_banks_pairs: bin (0, 1) is left CLOSED after pass
+  // 0, so bank 2's appends of pass 1 to (0, 1), (2, 1) and (4, 1) wait
+  // while banks 0, 1 and 3 sweep pass 1 and are fetched. Pass 2 in those
+  // banks then takes every descriptor, with list starts parked in banks 3,
+  // 0 and 1. Once (0, 1) is fetched, bank 2 parks at (4, 1) with no
+  // descriptor free, and the pairs that the flushes of its pass-1 lists
+  // free must reach it rather than the banks of pass 2. Notice 1 must then
+  // follow, with every list of passes 1 and 2 as the tiler sent it.
+  task automatic descriptors_out_ended_banks_pairs();
+    logic [63:0] words [$];
+    logic [8:0]  bin_list [$];
+    logic [31:0] address;
+    snapshot_t   now;
+    snapshot_t   loaded;
+    snapshot_t   held;
+    int          taken;
+    int          four_rows;
+    int          bank3_starts;
+    int          held_renders;
+    int          pass1_renders;
+    int          pass2_bins;
+    bit          arrived;
+    longint      start;
+    longint      fetch_cycle;
+    string       where;
+
+    // Renderer and slave as in descriptors_out_next_pass_slots
+    start = cycle;
+    extend_watchdog(800000);
+    rng_state        = 32'h3C6E_F372;
+    aw_ready_percent = 100;
+    w_ready_percent  = 100;
+    b_delay_min      = 0;
+    b_delay_max      = 7;
+    render_delay_max = 0;
+    directed         = 1;
+    address          = 32'h0800_0000;
+    where            = "descriptors_out_ended_banks_pairs";
+
+    commit(CTRL_ENABLE, 32'h7FFF, 0);
+
+    // Pass 0, (0, 1) left CLOSED
+    words.push_back(end_of_pass_word());
+    directed_send(words, ENDED_STALL, taken);
+    wait_directed_notices(1, SLOTS_SWEEP_WAIT, arrived);
+    if (taken != 1 || !arrived) begin
+      fail($sformatf("%s: end-of-pass command of pass 0 %0s, notice 0 %0s", where, taken == 1 ? "taken" : "not taken",
+                     arrived ? "sent" : "not sent"));
+      return;
+    end
+    for (int bin = 0; bin < BINS; bin++) if (bin != bin_of(0, 1)) bin_list.push_back(9'(bin));
+    directed_fetch(0, bin_list, 0, where);
+
+    // Pass 1, bank 2 held at (0, 1)
+    words.delete();
+    for (int bx = 0; bx <= 4; bx += 2) begin
+      words.push_back(bin_primitive(bin_of(bx, 1), address));
+      address += 64;
+    end
+    words.push_back(end_of_pass_word());
+    directed_send(words, ENDED_STALL, taken);
+    if (taken != words.size()) begin
+      fail($sformatf("%s: %0d of %0d words of bank 2 and the end of pass 1 taken", where, taken, words.size()));
+      return;
+    end
+
+    // Banks 0, 1 and 3 fetched ahead of notice 1
+    for (int bank = 0; bank < 4; bank++)
+      if (bank != 2) directed_fetch_bank(1, bank, {where, ", ahead of notice 1"});
+    quiet();
+
+    // Pass 2, two-chunk lists in banks 0, 1 and 3
+    words.delete();
+    for (int round = 0; round < ENDED_TWO_ROUNDS; round++) begin
+      for (int by = 0; by < 16; by += 2) begin
+        words.push_back(bins_primitive(0, ENDED_LAST_COLUMN, by, by, address));
+        address += 64;
+      end
+      for (int bx = 1; bx < 32; bx += 2) begin
+        words.push_back(bins_primitive(bx, bx, 0, ENDED_LAST_ROW, address));
+        address += 64;
+      end
+    end
+
+    // Third chunks along the even rows
+    for (int by = 0; by < 16; by += 2) begin
+      for (int round = 0; round < ENDED_THREE_ROUNDS; round++) begin
+        words.push_back(bins_primitive(0, ENDED_LAST_COLUMN, by, by, address));
+        address += 64;
+      end
+    end
+    directed_send(words, ENDED_STALL, taken);
+    if (taken != words.size()) begin
+      snapshot(now);
+      fail($sformatf("%s: %0d of %0d words of pass 2 taken, then the tiler link held %0d cycles after %0d partial renders, STATUS %h, %0d free descriptors",
+                     where, taken, words.size(), ENDED_STALL, directed_renders, now.status, now.free_descs));
+      return;
+    end
+    quiet();
+    snapshot(now);
+
+    // Fourth chunks, one even row at a time, until few descriptors are free
+    four_rows = 0;
+    while (now.free_descs > ENDED_FREE_MOST && four_rows < 8) begin
+      words.delete();
+      for (int round = 0; round < ENDED_FOUR_ROUNDS; round++) begin
+        words.push_back(bins_primitive(0, ENDED_LAST_COLUMN, 2 * four_rows, 2 * four_rows, address));
+        address += 64;
+      end
+      directed_send(words, ENDED_STALL, taken);
+      if (taken != words.size()) begin
+        snapshot(now);
+        fail($sformatf("%s: %0d of %0d words of fourth chunks in row %0d taken, STATUS %h, %0d free descriptors",
+                       where, taken, words.size(), 2 * four_rows, now.status, now.free_descs));
+        return;
+      end
+      four_rows++;
+      quiet();
+      snapshot(now);
+    end
+    loaded = now;
+    if (loaded.free_descs > ENDED_FREE_MOST || directed_renders != 0) begin
+      fail($sformatf("%s: %0d free descriptors and %0d partial renders after fourth chunks in %0d rows, at most %0d and none expected",
+                     where, loaded.free_descs, directed_renders, four_rows, ENDED_FREE_MOST));
+      return;
+    end
+
+    // List starts in bank 3 until it parks
+    bank3_starts = int'(loaded.free_descs) + ENDED_HELD_PAIRS;
+    for (int i = 0; i < bank3_starts; i++) begin
+      words.delete();
+      words.push_back(bin_primitive(bank_bin(3, 128 - bank3_starts + i), address));
+      address += 64;
+      directed_send(words, ENDED_STALL, taken);
+      if (taken != 1) begin
+        fail($sformatf("%s: list start %0d of bank 3 not taken", where, i + 1));
+        return;
+      end
+      wait_cycles(50);
+    end
+
+    // List starts in banks 0 and 1, interleaved
+    words.delete();
+    for (int i = 0; i < ENDED_SIDE_STARTS; i++) begin
+      words.push_back(bin_primitive(bank_bin(0, 16 * i + 15), address));
+      words.push_back(bin_primitive(bank_bin(1, 16 * (5 + i) + 15), address + 64));
+      address += 128;
+    end
+    directed_send(words, ENDED_STALL, taken);
+    if (taken != words.size()) begin
+      fail($sformatf("%s: %0d of %0d list starts of banks 0 and 1 taken", where, taken, words.size()));
+      return;
+    end
+
+    // Stall reached
+    wait_writes_done();
+    wait_cycles(ENDED_LATE_FETCH);
+    snapshot(held);
+    held_renders = directed_renders;
+    if (held.free_descs != 0 || directed_notices != 1 || held_renders != 0) begin
+      fail($sformatf("%s: %0d free descriptors, %0d notices and %0d partial renders after %0d list starts in bank 3 and %0d in banks 0 and 1, 0, 1 and none expected",
+                     where, held.free_descs, directed_notices, held_renders, bank3_starts, 2 * ENDED_SIDE_STARTS));
+      return;
+    end
+    $display("%s: fourth chunks in %0d rows left %0d free descriptors, then %0d list starts in bank 3 and %0d in banks 0 and 1 left %0d, STATUS %h, %0d free units, %0d cycles",
+             where, four_rows, loaded.free_descs, bank3_starts, 2 * ENDED_SIDE_STARTS, held.free_descs, held.status,
+             held.free_units, cycle - start);
+
+    // Late fetch of (0, 1)
+    bin_list.delete();
+    bin_list.push_back(9'(bin_of(0, 1)));
+    directed_fetch(0, bin_list, 0, where);
+    fetch_cycle = cycle;
+
+    // Notice 1
+    wait_directed_notices(2, ENDED_NOTICE_WAIT, arrived);
+    if (!arrived) begin
+      snapshot(now);
+      fail($sformatf("%s: no notice 1 within %0d cycles of the fetch of (0, 1), %0d partial renders since, STATUS %h, %0d free descriptors, %0d free units",
+                     where, ENDED_NOTICE_WAIT, directed_renders - held_renders, now.status, now.free_descs,
+                     now.free_units));
+      return;
+    end
+    pass1_renders = directed_renders - held_renders;
+
+    // Pass-1 lists of bank 2
+    bin_list.delete();
+    for (int index = 0; index < 128; index++) bin_list.push_back(9'(bank_bin(2, index)));
+    directed_fetch(1, bin_list, 0, where);
+
+    // Pass 2 ends
+    words.delete();
+    words.push_back(end_of_pass_word());
+    directed_send(words, ENDED_STALL, taken);
+    wait_directed_notices(3, ENDED_SWEEP_WAIT, arrived);
+    if (taken != 1 || !arrived) begin
+      snapshot(now);
+      fail($sformatf("%s: end-of-pass command of pass 2 %0s, notice 2 %0s, STATUS %h, %0d free descriptors", where,
+                     taken == 1 ? "taken" : "not taken", arrived ? "sent" : "not sent", now.status, now.free_descs));
+      return;
+    end
+    bin_list.delete();
+    for (int bin = 0; bin < BINS; bin++) bin_list.push_back(9'(bin));
+    directed_fetch(2, bin_list, 0, where);
+
+    // Flushes of each pass
+    pass2_bins = 0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (bin_bank(bin) != 2 && directed_partials.exists(pass_key(1, bin)))
+        fail($sformatf("%s: bin %0d of bank %0d partially rendered in pass 1 after its sweep", where, bin, bin_bank(bin)));
+      if (directed_partials.exists(pass_key(2, bin))) pass2_bins++;
+    end
+    if (pass2_bins == 0) fail($sformatf("%s: no bin partially rendered in pass 2 after notice 1", where));
+
+    quiet();
+    directed = 0;
+    check_errors(0, {"after ", where});
+    check_pool_returned({"after ", where});
+    $display("%s: %0d free descriptors at the fetch of (0, 1), notice 1 %0d cycles after it with %0d partial renders of pass 1 between, %0d bins partially rendered in pass 2, lists fetched and freed, %0d cycles",
+             where, held.free_descs, directed_notice_cycle[1] - fetch_cycle, pass1_renders, pass2_bins, cycle - start);
+  endtask
+
+  // ------------------------------------------------------------------
   // Phase: sweeps ahead of the notices
   // ------------------------------------------------------------------
 
@@ -2747,6 +2995,7 @@ module sakai_pbm_directed_tb;
       "descriptors_out_parked_on_empty": descriptors_out_parked_on_empty();
       "descriptors_out_next_pass_slots": descriptors_out_next_pass_slots();
       "descriptors_out_slots_held":      descriptors_out_slots_held();
+      "descriptors_out_ended_banks_pairs": descriptors_out_ended_banks_pairs();
       "third_sweep_ahead":               third_sweep_ahead();
       "end_of_pass_in_link":             end_of_pass_in_link();
       "snapshot_cut_by_reset":           snapshot_cut_by_reset();
