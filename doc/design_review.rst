@@ -294,6 +294,15 @@ fails a run, and each is kept open here.
   takes a free descriptor whatever the parked append's class. An
   append parked on one class may therefore wait for further flushes until
   those are full. No run builds either state.
+- The run ``descriptors_out_ended_banks_pairs`` parks bank 2 only, with
+  list-start pairs only, at one seed, on the expander width of the
+  build and with WATERMARK at 0x7FFF and no descriptor reserve. Chunk
+  switches of classes 1 to 3, other banks in bank 2's role and the reset
+  values of the registers are not tried. It judges the park of banks 3,
+  0 and 1 from a snapshot of 0 free descriptors and its own counts, which
+  assume two list-start pairs held by each bank and eight formed by the
+  tracker, and it waits 15,000 cycles for notice 1, below the bench's
+  stall watchdog, where the mended RTL needs about 300.
 - By reading the RTL, the scan of section 6.8 finds memory only in OPEN
   lists. If a bank parks while every other descriptor is in lists that
   other banks' sweeps have already closed, binning waits for the renderer

@@ -73,6 +73,14 @@ that the target runs passed, and the views of both were built and
 checked. `make release` then passed the release bars on both (29 and 30 checks) in the same clone, alone, from 18:01:05 to 18:26:25. The tag's commit differs from commit
 597f2d9 in the README, the documents and `runs/` only.
 
+The current commit's RTL adds a third mend to release 1.3, below. It
+is not yet laid out, so the targets table and the figures of this
+section are release 1.3's, whose RTL does not have it.
+
+| Fault of release 1.3 | Mend | Run |
+|---|---|---|
+| Binning stopped for good when the pairs freed by flushes of the current pass went to banks whose sweep had ended, for their parked list starts of the next pass, while a bank of the current pass stayed parked | While a bank of the current pass holds a parked append, the tracker offers no pair of any class to the banks whose sweep has ended (block specification, sections 5.5, 6.7 and 6.8) | `descriptors_out_ended_banks_pairs`, which fails on release 1.3's RTL |
+
 Release 1.3 mends two faults of release 1.2 (tag `v1.2`, run 36). Each
 is shown by a run of the directed testbench that fails on release 1.2's
 RTL and passes now:
@@ -101,6 +109,9 @@ rehearsal of commit 597f2d9.
 
 Open:
 
+- Layout and sign-off of the third mend: no `make signoff` of the
+  current commit has run, so its RTL is not signed off, and release 1.3
+  has the fault above.
 - `clk` skew at FF lies close to the plan's 60 ps: 59.1 ps on the frozen
   database and 59.5 ps on the ECO database. The leaf balance and the
   leaf swaps of both ECO stages judge the arrivals at SS only, where the
@@ -217,9 +228,10 @@ on run 26's route, and run 30 repeats run 28 from an empty `build/`.
 The RTL was frozen at commit 950c2e7, and later RTL changes need a reason
 from a report, a review or a failing test. Since then it has changed only
 for the four mends of commits 7681800 and 9a35ff0, the two of commit
-1fd9c4a, and the last-slot reserve register of commit b5a2d63, which
-took a decode off the largest-entry search's path. The main
-bench of twelve runs and the directed bench of eight pass, and so do the
+1fd9c4a, the last-slot reserve register of commit b5a2d63, which took a
+decode off the largest-entry search's path, and the pair hold of commit
+44fd9ef. The main
+bench of twelve runs and the directed bench of nine pass, and so do the
 sign-off tool's coverage and mutants checks. The mutants check catches
 28 of 30 mutants over all modules and 19 of 20 in control logic, and the
 main bench alone, which is what a release run counts, 27 of 30 and 19 of
@@ -291,7 +303,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | Builds the Verilator bench and runs its twelve runs |
-| `make bench-directed` | Builds the directed Verilator bench and runs its eight runs |
+| `make bench-directed` | Builds the directed Verilator bench and runs its nine runs |
 | `make four-state` | Icarus run: no control output unknown after either reset |
 | `make model-test` | Checks the reference model against hand-worked facts |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
