@@ -48,3 +48,4 @@ run,record,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 38t,38_clean_signoff.rst,timing ECO stage of 70efe3a (leaf balance in three rounds) on a copy of run 38's stages up to 6_final; flow figures only; clk skew 57.4 ps at SS and 58.2 ps at FF; check-clock-trees passes; signoff run without --record: 28 passed and record failed (excepted endpoints 342 against release 1.2's 338),6.5,0.0,6.9,0,0,11793.5,76152
 39,39_clean_signoff.rst,make signoff of 597f2d9 (both second mends; crossing listed; leaf balance in three rounds) from an empty build/; routed 0 violations; SIGNOFF PASS sakai_pbm (28 checks); check-clock-trees passes (clk skew 54.8 ps at SS and 59.1 ps at FF); every project check passes,16.9,0.0,7.9,0,0,11789.7,76127
 39e,39_clean_signoff.rst,write-queue ECO on run 39's frozen database (644 cells added 104 removed 0 moved); routed 0 violations in 14 passes; SIGNOFF PASS sakai_pbm_eco (29 checks); check-clock-trees passes (53.1 ps at SS and 59.5 ps at FF); views checked,7.2,0.0,7.7,0,0,11854.0,76667
+40g,,clock-tree and global-route stages of 571b49b (pair hold of the tracker) in a development build; 67758 cells synthesized; clock trees +12.5 ps at SS; global route ended at +12.0 ps at SS and -2.3 ps of hold at FF (one endpoint; the timing ECO repairs hold on the routed block); no overflow; not routed in detail,12.0,0.0,-2.3,0,,,67758
