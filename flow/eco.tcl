@@ -6,6 +6,7 @@ source $::env(ROOT)/flow/$::env(BLOCK)/setup.tcl
 source $::env(ROOT)/flow/views.tcl
 source $::env(ROOT)/flow/eco_route.tcl
 source $::env(ROOT)/flow/clock_balance.tcl
+source $::env(ROOT)/flow/routed_swaps.tcl
 
 set out $::env(FLOW_DIR)
 read_corner_views
@@ -111,6 +112,43 @@ foreach net [$block getNets] {
 # ones.
 release_test_inputs
 set_dont_use $dont_use_cells
+
+# The resizer reads a load pin's slew from its driver and a wire estimate,
+# not from the extraction, so it left run 40's scan enable net of 51
+# loads at 339 ps on its far pins at FF, with 35 ps at the driver. Where
+# the wire sets most of a load's slew, the loads over the routed limit
+# get a buffer of their own at their centre.
+set wire_slow_loads {}
+foreach pin [slew_violator_pins $routed_slew_limit_ps] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set load_slew [get_property $pin slew_max]
+    if {$load_slew - [get_property $driver slew_max] > $load_slew / 2} {
+        dict lappend wire_slow_loads [get_full_name $net] $pin
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name pins} $wire_slow_loads {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    insert_buffer -buffer_cell $wire_split_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name wire_split -net_name wire_split
+    puts "wire split: [llength $pins] loads of $net_name"
+}
+
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $setup_repair_tns_pct
 # Scan inputs are timed only in shift mode, where run 17 missed hold by
@@ -130,7 +168,20 @@ set leaf_hop_flops [lmap name [one_leaf_hop_flops] {sta::find_instance $name}]
 puts "scan hops within one leaf: [llength $leaf_hop_flops]"
 unset_dont_use $hold_delay_cells
 set_disable_timing -from CLK -to SI $leaf_hop_flops
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $eco_hold_long_net_um * $dbu} {
+        lappend long_nets [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+    }
+}
+puts "nets kept whole in the first hold pass: [llength $long_nets]"
+set_dont_touch $long_nets
 repair_timing -hold -hold_margin $eco_hold_margin_ps
+unset_dont_touch $long_nets
 unset_disable_timing -from CLK -to SI $leaf_hop_flops
 repair_timing -hold -hold_margin $eco_leaf_hop_margin_ps
 set_dont_use $hold_delay_cells

@@ -109,7 +109,7 @@ tapcell \
     -tapcell_master $tap_cell \
     -endcap_master $tap_cell \
     -halo_width_x $macro_halo_um \
-    -halo_width_y $macro_halo_um
+    -halo_width_y $macro_row_halo_um
 
 # ------------------------------------------------------------------
 # Power grid

@@ -40,6 +40,12 @@ set core_margin_um       2.16
 set scan_flop_cell       SDFHx1_ASAP7_75t_L
 set edge_clearance_um    14.0
 set macro_halo_um        1.0
+# The core straps stop short of the power grid's macro halo, so a rail
+# that lies within a via's reach of the halo gets no via, and run 40's
+# row under the descriptor macro drew 2.02% of VDD through 37 um of rail.
+# Rows are therefore cut one row height further from the macros' top and
+# bottom edges than the halo.
+set macro_row_halo_um    1.27
 set slot_channel_um      16.0
 set east_channel_um      16.0
 set slot_row_bottom_um   16.2
@@ -123,6 +129,7 @@ set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_
 # ------------------------------------------------------------------
 
 set eco_slew_margin_pct  20
+set wire_split_buffer    BUFx12f_ASAP7_75t_L
 set eco_cap_margin_pct   10
 
 # The whole block is routed again after the repair. Run 18 repaired hold
@@ -136,6 +143,13 @@ set eco_hold_margin_ps   20.0
 # 25 ps lost at most 4.9 ps from the final stage to sign-off.
 set eco_leaf_hop_margin_ps 10.0
 set eco_setup_margin_ps  10.0
+
+# Nets longer than this keep their routed wires through the first hold
+# pass, so that hold cells go on short nets beside their endpoints. The
+# resizer times a net that it changes without wires, and in run 40 it
+# split a 154 um input net with three hold cells, which took 365 ps from
+# setup at SS after the route.
+set eco_hold_long_net_um 30.0
 
 # Threshold swaps on the routed extraction (routed_swaps.tcl), the last
 # round of the timing ECO and of the write-queue ECO. Run 26's route left
