@@ -159,10 +159,13 @@ set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 [get_ports {scan_in[7]}]
 
 # Hold is repaired with the stage's own margin, since the whole block is
 # routed again after it, and without setup violations, so that no delay
-# lands on a shared stem again. A scan hop between two flops of one leaf
-# shares its whole clock path, so the leaf balance and the new route move
-# both of its ends alike. Such hops are left out of the first pass and
-# repaired to the smaller margin of their own in the second.
+# lands on a shared stem again. The resizer times a net that it changes
+# without wires, so the first round keeps long nets whole and puts hold
+# cells beside their endpoints, and the second repairs what only a long
+# net can take. A scan hop between two flops of one leaf shares its whole
+# clock path, so the leaf balance and the new route move both of its ends
+# alike. Such hops are left out of both rounds and repaired to the
+# smaller margin of their own in the last.
 source $::env(ROOT)/flow/scan_common.tcl
 set leaf_hop_flops [lmap name [one_leaf_hop_flops] {sta::find_instance $name}]
 puts "scan hops within one leaf: [llength $leaf_hop_flops]"
@@ -175,13 +178,14 @@ foreach net [$block getNets] {
     }
     set box [$net getTermBBox]
     if {[$box dx] + [$box dy] > $eco_hold_long_net_um * $dbu} {
-        lappend long_nets [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+        lappend long_nets [get_nets [$net getName]]
     }
 }
 puts "nets kept whole in the first hold pass: [llength $long_nets]"
 set_dont_touch $long_nets
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 unset_dont_touch $long_nets
+repair_timing -hold -hold_margin $eco_hold_margin_ps
 unset_disable_timing -from CLK -to SI $leaf_hop_flops
 repair_timing -hold -hold_margin $eco_leaf_hop_margin_ps
 set_dont_use $hold_delay_cells
