@@ -957,7 +957,12 @@ the goal with all their leaf buffers SLVT, and ``clk`` skew at SS at
 cell is left. Where a corner's setup or hold slack then falls below zero,
 every such swap is undone. The same session gives the drivers of pins over 304 ps
 (5% under the slew limit) their SLVT twins, since run 26's route left two
-clock-gate enables at 338 ps.
+clock-gate enables at 338 ps. A swap does not help where the wire's
+resistance sets the slew. The timing ECO's repair reads a load pin's slew
+from its driver and a wire estimate, and it left run 40's scan enable net
+of 51 loads at 339 ps on its far pins at FF, with 35 ps at the driver.
+Ahead of that repair, the loads over 304 ps whose slew comes more than
+half from the wire therefore get a buffer of their own at their centre.
 
 12 Power
 ========
@@ -1004,7 +1009,13 @@ pitch over the cells and at 1.35 um over the macros, which draw most of the
 power through their M4 pins. The M8 and M9 straps are 2.0 um wide at a
 6 um pitch. A stack from M5 to M8 holds at most eight rows of cuts, so that
 its M6 pad stays under the kit's 640 nm limit on M6 width and M7 encloses
-every V7 cut. On run 13's placement and power this grid gives an estimated
+every V7 cut. The M5 straps stop short of the grid's 1 um halo round each
+macro, and a rail whose via would reach into the halo gets none. The rows
+are therefore cut 1.27 um, one row more than the halo, from each macro's
+top and bottom edges, so that every rail that holds cells meets a strap.
+In run 40 the row 1.04 um under the descriptor macro kept a rail of 37 um
+without a via, and a clock buffer on it read 2.02% of drop on ``VDD``.
+On run 13's placement and power this grid gives an estimated
 static drop of 1.02% on VDD and 1.37% on VSS (OpenROAD's grid analysis with
 the project's feed points, not the sign-off figure), against 3.39% and
 5.12% that the sign-off tool measured on run 13's grid.
@@ -1101,6 +1112,15 @@ amount. Such hops are therefore repaired to 10 ps in the timing ECO, and
 every other endpoint to 20 ps. In run 31 the hops within one leaf that
 had less than 25 ps before the timing ECO lost at most 4.9 ps by
 sign-off, and the least of them ended at 13.2 ps at FF.
+
+The resizer times each net that it changes without wires. In run 40 the
+timing ECO's hold repair split the 154 um net of ``m_axi_wready`` with
+three hold cells for an endpoint 0.2 ps short, which after the route added
+365 ps at SS and left +164.7 ps of hold at FF. The first hold round of the
+timing ECO therefore keeps every net whose pins span more than 30 um
+whole, so that hold cells go on the short nets beside their endpoints,
+and a second round at the same margin repairs what only such a net can
+take.
 
 14 ECO intent
 =============

@@ -49,3 +49,4 @@ run,record,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 39,39_clean_signoff.rst,make signoff of 597f2d9 (both second mends; crossing listed; leaf balance in three rounds) from an empty build/; routed 0 violations; SIGNOFF PASS sakai_pbm (28 checks); check-clock-trees passes (clk skew 54.8 ps at SS and 59.1 ps at FF); every project check passes,16.9,0.0,7.9,0,0,11789.7,76127
 39e,39_clean_signoff.rst,write-queue ECO on run 39's frozen database (644 cells added 104 removed 0 moved); routed 0 violations in 14 passes; SIGNOFF PASS sakai_pbm_eco (29 checks); check-clock-trees passes (53.1 ps at SS and 59.5 ps at FF); views checked,7.2,0.0,7.7,0,0,11854.0,76667
 40g,,clock-tree and global-route stages of 571b49b (pair hold of the tracker) in a development build; 67758 cells synthesized; clock trees +12.5 ps at SS; global route ended at +12.0 ps at SS and -2.3 ps of hold at FF (one endpoint; the timing ECO repairs hold on the routed block); no overflow; not routed in detail,12.0,0.0,-2.3,0,,,67758
+40,40_clean_signoff.rst,make signoff of 1b25361 (pair hold) from an empty build/; routed 0 violations; SIGNOFF FAIL sakai_pbm (25 passed; ir 2.02% on VDD at an unconnected rail under the descriptor macro; setup -45.2 ps m_axi_wready to w_fire through three hold cells; slew 339.6 ps at FF on the scan enable net); clk skew 57.1 ps at SS and 52.4 ps at FF; stopped in the write-queue ECO,-45.2,-45.2,12.6,0,0,11790.9,76093
