@@ -16,8 +16,9 @@ at 937.5 MHz (1,066.7 ps), with 22 SRAM macros.
 
 ![Routed layout](runs/sakai_pbm_routed.png)
 
-The picture is run 39's frozen database (the timing ECO's, `7_eco`),
-drawn by `flow/image.tcl`: release 1.3, signed off (Status, below).
+The picture is run 41's frozen database (the timing ECO's, `7_eco`),
+drawn by `flow/image.tcl`. It signed off, but its write-queue ECO
+database did not (Status, below).
 
 The specification is `doc/plan.rst`, the ports, registers and ordering rules
 are in `doc/interface.rst`, and `doc/integration.rst` holds the notes for chip
@@ -26,102 +27,123 @@ run that covers each, and `doc/protocol_models.rst` the two Murphi models.
 
 ## Targets and measured results
 
-The figures come from run 39 (`runs/39_clean_signoff.rst`), one `make
-signoff` on a fresh clone of commit 597f2d9 with `build/` linked to an
+The figures come from run 41 (`runs/41_clean_signoff.rst`), one `make
+signoff` on a fresh clone of commit a3be04e with `build/` linked to an
 empty folder. It built the block from synthesis, signed off the frozen
-database, took the write-queue ECO on it, signed that off and built the
-views of both. Each figure is the sign-off run's unless the row names
-another source.
+database, took the write-queue ECO on it and ran that database's
+sign-off, which failed on one pin's slew (Status, below). Each figure is
+the sign-off run's unless the row names another source.
 
-| Target | Specification | Frozen, run 39 | ECO, run 39 |
+| Target | Specification | Frozen, run 41 | ECO, run 41 |
 |---|---|---|---|
-| Setup and hold after the clock trees, SS and FF | no negative slack | setup +16.3 ps (SS) and +155.7 ps (FF), hold +29.6 ps (SS) and +8.0 ps (FF) (`reports/4_cts_timing.txt`); the global route ended at -20.1 ps (SS) and the final stage at -15.4 ps, both repaired by the timing ECO | new paths +65.5 ps at SS on placement estimates and +37.8 ps on the global route after their repair; the block +7.2 ps (SS) after the route, hold +12.7 ps (SS) and +7.7 ps (FF) |
+| Setup and hold after the clock trees, SS and FF | no negative slack | setup +20.7 ps (SS) and +163.8 ps (FF), hold +24.2 ps (SS) and +9.1 ps (FF) (`reports/4_cts_timing.txt`); the global route ended at -22.5 ps (SS), repaired by the timing ECO, and the final stage at +5.1 ps | new paths +142.0 ps at SS on placement estimates and +48.6 ps on the global route after their repair; the block +2.0 ps (SS) after the route, hold +12.3 ps (SS) and +11.3 ps (FF) |
 | Global route overflow | none before detailed routing | 0 | 0 |
-| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block, 14 passes) |
-| Setup, extracted parasitics | no negative slack | func +16.9 ps at SS, +137.1 ps at TT, +188.4 ps at FF; shift +562.8, +707.7 and +789.1 ps; TNS 0 | func +7.2 ps at SS, +132.0 ps at TT, +185.1 ps at FF; shift +561.8, +706.9 and +788.4 ps; TNS 0 |
-| Hold, extracted parasitics | no negative slack | +10.3 ps at SS, +17.6 ps at TT, +7.9 ps at FF (func and shift); TNS 0 | +12.7 ps at SS, +14.1 ps at TT, +7.7 ps at FF; TNS 0 |
-| Slew and capacitance | within Liberty's limits | no pin over (worst slew 297.5 ps against 320 ps at SS; capacitance 20.45 fF against 23.04 fF) | no pin over (worst slew 305.5 ps at SS; capacitance 21.08 fF) |
-| Standard cells | about 48,000 (limit 96,000) | 67,663 synthesized, 76,127 placed | 68,016 synthesized from the patched RTL, 76,667 placed (644 added, 104 removed) |
-| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 1,981 | not counted |
-| Cell area | recorded | 11,789.7 um2 | 11,854.0 um2 |
+| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block, 20 passes) |
+| Setup, extracted parasitics | no negative slack | func +3.5 ps at SS, +136.9 ps at TT, +189.6 ps at FF; shift +792.3, +877.4 and +921.6 ps; TNS 0 | func +2.0 ps at SS, +139.3 ps at TT, +192.3 ps at FF; shift +789.7, +875.5 and +920.2 ps; TNS 0 |
+| Hold, extracted parasitics | no negative slack | +12.8 ps at SS, +14.0 ps at TT, +12.1 ps at FF (func and shift); TNS 0 | +12.3 ps at SS, +14.3 ps at TT, +11.3 ps at FF; TNS 0 |
+| Slew and capacitance | within Liberty's limits | no pin over (worst slew 277.7 ps against 320 ps at SS; capacitance 20.81 fF against 23.04 fF) | **one pin over**: `eco_wq_093354/B` at 327.2 ps against 320 ps at SS (func and shift) |
+| Standard cells | about 48,000 (limit 96,000) | 67,758 synthesized, 76,037 placed | 67,933 synthesized from the patched RTL, 76,495 placed (493 added, 35 removed) |
+| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 1,855 | not counted |
+| Cell area | recorded | 11,785.2 um2 | 11,841.7 um2 |
 | Macros | 22 | 22 | 22 |
-| SLVT share | at most 25% | 11.5% of synthesized cells, 10.9% of placed cells at placement | not measured |
-| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.57% at the floorplan and 60.28% after the timing ECO (measured) | 60.46% after the ECO (outline frozen) |
+| SLVT share | at most 25% | 11.3% of synthesized cells, 10.7% of placed cells at placement | not measured |
+| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.60% at the floorplan and 60.27% after the timing ECO (measured) | 60.42% after the ECO (outline frozen) |
 | Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same (frozen) |
-| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 54.8 ps (SS) and 59.1 ps (FF), insertion 334.9 to 389.6 ps (SS) and 197.0 to 256.1 ps (FF); apb_pclk 5.3 and 5.7 ps, insertion up to 95.4 ps (SS) (`check-clock-trees`) | clk skew 53.1 ps (SS) and 59.5 ps (FF), insertion 337.5 to 390.6 ps (SS) and 197.5 to 256.9 ps (FF); apb_pclk 5.4 and 5.7 ps (`check-clock-trees`) |
-| Port register arrival | within 5% of the period or 30 ps of the mean | 19.3 ps at SS, 17.2 ps at FF in func (limit 53.3 ps) | 20.6 ps at SS, 17.7 ps at FF |
-| Hold buffers on macro inputs | recorded | 99 of 567 after the clock trees (`reports/4_cts_macro_hold.txt`) | no change |
-| Static IR drop per rail | 2% | 1.108% on VDD, 1.372% on VSS (estimate: abstract macros) | 1.109% and 1.372% (estimate) |
-| Power, workload | recorded | 169.3 mW at TT, 146.9 mW of it in the macros (estimate) | 169.3 mW (estimate) |
+| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 55.8 ps (SS) and 59.4 ps (FF), insertion 328.6 to 384.3 ps (SS) and 192.9 to 252.3 ps (FF); apb_pclk 7.2 and 7.4 ps, insertion up to 97.8 ps (SS) (`check-clock-trees`) | clk skew 55.2 ps (SS) and 58.8 ps (FF), insertion 327.8 to 383.0 ps (SS) and 192.7 to 251.4 ps (FF); apb_pclk 7.1 and 7.3 ps (`check-clock-trees`) |
+| Port register arrival | within 5% of the period or 30 ps of the mean | 20.3 ps at SS, 24.1 ps at FF in func (limit 53.3 ps) | 23.6 ps at FF (sign-off figure) |
+| Hold buffers on macro inputs | recorded | 37 of 485 after the clock trees (`reports/4_cts_macro_hold.txt`) | no change |
+| Static IR drop per rail | 2% | 1.080% on VDD, 1.372% on VSS (estimate: abstract macros) | 1.08% and 1.37% (estimate) |
+| Power, workload | recorded | 169.1 mW at TT, 146.9 mW of it in the macros (estimate) | 169.1 mW (estimate) |
 | DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 |
 | LVS (connectivity traced from the GDS) | clean | clean | clean |
 | Appends a cycle, sustained workload | at least 1.8, or 0.9 at width 2 | 3.485 (bench run `workload`) | 3.485 on the patched RTL |
 | Lines a cycle, sustained workload | at least 0.45, or 0.225 at width 2 | 0.836 (bench run `workload`) | 0.836 on the patched RTL |
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL |
-| ECO added cells | under 1,000 |  | 644 (515 from the netlist patch, 129 from its repairs), 104 removed, 0 moved by sign-off's frozen check |
-| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS sakai_pbm: 28 passed` | `SIGNOFF PASS sakai_pbm_eco: 29 passed` |
-| Release bars (`signoff run --release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed`, `record` among them | `SIGNOFF PASS sakai_pbm_eco: 30 passed` |
-| `make signoff` wall time |  | 1 h 55 min 11 s for the frozen part (14:36:46 to 16:31:57) | the ECO stage 1 h 4 min 16 s (to 17:36:13), its checks and sign-off 17 min 47 s (to 17:54:00), the views 5 min 40 s; the whole run 3 h 22 min 54 s |
+| ECO added cells | under 1,000 |  | 493 (441 from the netlist patch, 52 from its repairs), 35 removed, 0 moved by sign-off's frozen check |
+| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS sakai_pbm: 28 passed` | `SIGNOFF FAIL sakai_pbm_eco: 28 passed; failed: electrical` |
+| Release bars (`signoff run --release`) | pass | not run (the ECO database failed) | not run |
+| `make signoff` wall time |  | 1 h 43 min 7 s for the frozen part (22:32:31 to 00:15:38) | the ECO stage from 00:15:38 to 01:29:37, its checks and sign-off to about 01:48, then the views |
 
 ## Status
 
-**Release 1.3** (tag `v1.3`) is signed off. Run 39
-(`runs/39_clean_signoff.rst`), one `make signoff` of commit 597f2d9 from
-an empty `build/`, gave SIGNOFF PASS on the frozen database (28 checks)
-and on the write-queue ECO database (29 checks), every project check
-that the target runs passed, and the views of both were built and
-checked. `make release` then passed the release bars on both (29 and 30 checks) in the same clone, alone, from 18:01:05 to 18:26:25. The tag's commit differs from commit
-597f2d9 in the README, the documents and `runs/` only.
+**Release 1.3** (tag `v1.3`, run 39, `runs/39_clean_signoff.rst`) is
+the last signed-off release. The current commit's RTL adds a third mend
+to it, and the three mends of the table below have been laid out
+together once, in run 41 (`runs/41_clean_signoff.rst`), one `make
+signoff` of commit a3be04e from an empty `build/`. Its frozen database
+signed off (SIGNOFF PASS, 28 checks) with every project check passing,
+but its write-queue ECO database failed sign-off on one pin's slew:
 
-The current commit's RTL adds a third mend to release 1.3, below. It
-is not yet laid out, so the targets table and the figures of this
-section are release 1.3's, whose RTL does not have it.
+    fail slew/func/SS: 1 pins over; worst eco_wq_093354/B 0.3272 ns (at most 0.32)
+    SIGNOFF FAIL sakai_pbm_eco (not signed off): 28 passed; failed: electrical
 
-| Fault of release 1.3 | Mend | Run |
-|---|---|---|
-| Binning stopped for good when the pairs freed by flushes of the current pass went to banks whose sweep had ended, for their parked list starts of the next pass, while a bank of the current pass stayed parked | While a bank of the current pass holds a parked append, the tracker offers no pair of any class to the banks whose sweep has ended (block specification, sections 5.5, 6.7 and 6.8) | `descriptors_out_ended_banks_pairs`, which fails on release 1.3's RTL |
+The pin is an input of the ECO's tag compare. It is driven by the
+signed-off tag register `u_line_path.g_tag[12].tag[11]` (SDFHx1, QN)
+over 22.6 fF of wire, 49 um away, and the ECO's repair holds every
+signed-off cell, so neither the driver nor its net changed. The ECO's
+swap session found it among four pins over its 304 ps margin and swapped
+nothing, because it leaves registers alone. The current commit is
+therefore not signed off, no release was made, and the item stands in
+`signoff/pending`. Release 1.3 stays the release to use, without the
+third mend.
 
-Release 1.3 mends two faults of release 1.2 (tag `v1.2`, run 36). Each
-is shown by a run of the directed testbench that fails on release 1.2's
-RTL and passes now:
+| Fault | Release | Mend | Runs |
+|---|---|---|---|
+| Binning stopped for good when the pairs freed by flushes of the current pass went to banks whose sweep had ended, for their parked list starts of the next pass, while a bank of the current pass stayed parked | 1.3 | While a bank of the current pass holds a parked append, the tracker offers no pair of any class to the banks whose sweep has ended (block specification, sections 5.5, 6.7 and 6.8) | `descriptors_out_ended_banks_pairs` |
+| Binning stopped for good while partial renders of the next pass, flushed in a bank whose sweep had ended, held overflow slots: the scan of bins outside the largest-bin table waited for every slot to be free | 1.2 | The scan waits only for partial renders of the current pass and passes over banks whose sweep has ended, and a partial render of a later pass never takes the last free slot (block specification, sections 5.5 and 6.8) | `descriptors_out_next_pass_slots`, `descriptors_out_slots_held` |
+| After a short core reset during a snapshot, COMMIT[1] fell, rose again without a write, and the next SNAPSHOT write was lost | 1.2 | The core keeps its reset flag until the APB side returns it, which the APB side does once its three acknowledge stages are empty (section 6.10, interface specification sections 4 and 6) | `snapshot_reset_rewrite` |
 
-| Fault of release 1.2 | Mend | Runs |
-|---|---|---|
-| Binning stopped for good while partial renders of the next pass, flushed in a bank whose sweep had ended, held overflow slots: the scan of bins outside the largest-bin table waited for every slot to be free | The scan waits only for partial renders of the current pass and passes over banks whose sweep has ended, and a partial render of a later pass never takes the last free slot (block specification, sections 5.5 and 6.8) | `descriptors_out_next_pass_slots`, `descriptors_out_slots_held` |
-| After a short core reset during a snapshot, COMMIT[1] fell, rose again without a write, and the next SNAPSHOT write was lost | The core keeps its reset flag until the APB side returns it, which the APB side does once its three acknowledge stages are empty (section 6.10, interface specification sections 4 and 6) | `snapshot_reset_rewrite` |
+Each fault is shown by a run of the directed testbench that fails on the
+RTL before its mend and passes now. Release 1.3 holds the two mends of
+release 1.2's faults.
 
-Run 38 (`runs/38_clean_signoff.rst`), the first `make signoff` of the
-mended RTL, failed on a crossing that the sign-off configurations did
-not list and on `clk` skew (74.5 ps at SS). Commit 4d7973a lists the
-crossing, commit b2d9694 runs that check in CI on the placed database
-(`make flow-crossings`), and commit 70efe3a runs the timing ECO's leaf
-balance in up to three rounds.
+Run 40 (`runs/40_clean_signoff.rst`), the first `make signoff` of the
+pair hold, failed on static IR drop (2.02% on `VDD`), setup at SS
+(-45.2 ps) and slew at FF (339.6 ps). Commit c21f645 cuts the rows one
+row further from the macros' top and bottom edges, so that every rail
+that holds cells meets a strap, gives loads whose slew the wire sets a
+buffer of their own, and keeps long nets whole in the timing ECO's first
+hold round, so that hold cells go beside their endpoints (block
+specification, sections 12 and 13). Commit a3be04e mends that round's
+net lookup and repairs what only a long net can take in a second round.
+Run 41 then read 1.080% on `VDD`, +3.5 ps of setup at SS and no slew
+over the limit on the frozen database. Run 38 (`runs/38_clean_signoff.rst`)
+failed on a crossing that the sign-off configurations did not list and
+on `clk` skew, and commits 4d7973a, b2d9694 and 70efe3a mended those.
 
-Passed in run 39 on the frozen database: `check-targets` (12 of 12),
-`check-clock-trees` (12 of 12), `scan-shift` (15,470 flops in 8 chains)
+Passed in run 41 on the frozen database: `check-targets` (12 of 12),
+`check-clock-trees` (12 of 12), `scan-shift` (15,474 flops in 8 chains)
 and `four-state`, and on the ECO database `check-clock-trees` and
 `scan-shift`. Both sign-off runs passed the main bench's twelve runs,
 and the coverage and mutants checks, which count the directed bench's
-eight runs too. The mutants check caught 28 of 30 mutants overall and
+nine runs too. The mutants check caught 28 of 30 mutants overall and
 19 of 20 in control logic on both configurations. The directed bench
 itself (`make bench-directed`) runs in `make test`, and passed in the CI
-rehearsal of commit 597f2d9.
+rehearsal of commit a3be04e.
 
 Open:
 
-- Layout and sign-off of the third mend: no `make signoff` of the
-  current commit has run, so its RTL is not signed off, and release 1.3
-  has the fault above.
-- `clk` skew at FF lies close to the plan's 60 ps: 59.1 ps on the frozen
-  database and 59.5 ps on the ECO database. The leaf balance and the
-  leaf swaps of both ECO stages judge the arrivals at SS only, where the
-  earliest registers at FF (the data registers of the gated slot
-  `u_line_path.u_lane2.g_slot[5]`) are not among the earliest. A
+- The write-queue ECO database of run 41 misses the slew limit on one
+  pin (327.2 ps at SS on `eco_wq_093354/B`, Status above), and the
+  swap session left four pins over its 304 ps margin. In run 39 the
+  same kind of pin stood at 305.5 ps. The ECO's repair holds every
+  signed-off cell, so a tag register far from the compare drives it over
+  a long wire. A buffer at the register for the new load, or the ECO's
+  placement of the compare nearer the tags, is the next step, and it
+  needs one more `make signoff`.
+- `clk` skew at FF lies close to the plan's 60 ps: 59.4 ps on run 41's
+  frozen database and 58.8 ps on its ECO database. The leaf balance and
+  the leaf swaps of both ECO stages judge the arrivals at SS only. A
   rebuild that routes a few leaves differently may miss the target at
   FF.
-- The write-queue ECO's swap session left one pin over the flow's own
-  304 ps slew margin (305.5 ps at SS on `eco_wq_092159/B`, against
-  Liberty's 320 ps), and swapped no cell.
+- Setup at SS on run 41's frozen database is +3.5 ps and on its ECO
+  database +2.0 ps, against +16.9 and +7.2 ps in release 1.3.
+- The timing ECO's wire split and its long-net hold round were set from
+  run 40's database alone: the split takes loads over 304 ps whose slew
+  comes more than half from the wire, and the round keeps nets whose
+  pins span more than 30 um. In run 41 the split took one net (49
+  loads), and the first hold round left some endpoints under its margin
+  (RSZ-0064), which the second round repaired.
 - Sign-off's `lock` check holds the main testbench equal to a fixed
   copy, so the runs of the mends stand in a second testbench,
   `tb/sakai_pbm_directed_tb.sv`. `make test` runs it (`make
@@ -145,7 +167,9 @@ Open:
   run, so a rebuild may end on another database. Runs 38 and 39, whose
   commits differ only in the timing ECO and the sign-off configurations,
   gave the same clock-tree stage but differed from the global route on
-  (-20.9 ps and -20.1 ps of setup at SS at its end).
+  (-20.9 ps and -20.1 ps of setup at SS at its end). A start of commit
+  c21f645, whose flow equals run 41's up to the timing ECO, ended its
+  global route at -3.1 ps where run 41 ended at -22.5 ps.
 - The ECO routes the whole block again, globally and in detail, so the
   port slack moves (integration notes, section 9). The estimate on its
   full global route warns of missing routes to some pins (EST-0350), so
@@ -161,11 +185,13 @@ Open:
 - The tags `v1.0`, `v1.0.1`, `v1.1` and `v1.2` were not built again
   after these changes. Their commits are unchanged.
 
-Every ECO script of the flow ran in run 39: the timing ECO's leaf
-balance, repair, route and swaps, and the write-queue ECO's patch,
-placement, repair, route and swaps. The write-queue ECO's swap session
-changed no cell in run 39, but it swapped 34 cells in run 38, so none
-became unneeded.
+Every ECO script of the flow ran in run 41: the timing ECO's leaf
+balance, wire split, repair, route and swaps, and the write-queue ECO's
+patch, placement, repair, route and swaps. The timing ECO's resize of
+delay cells on failing paths and the write-queue ECO's swap session
+changed no cell in run 41. The swap session swapped 34 cells in run 38,
+and the resize was written for the delay cell of run 17's database, so
+neither is taken as unneeded.
 
 ### Scan chains along the clock trees
 
@@ -253,8 +279,8 @@ On the patched copy the bench, coverage and mutants checks of
 `write_queue` run. The mutants check catches 28 of 30 overall and 19 of 20
 in control logic, with the same three survivors as the frozen design,
 after a phase that holds a free behind each of the 16 queue slots in turn
-caught a slot compare stuck at 0. On run 39's database its netlist patch
-adds 515 cells and removes 104. `make eco-except` writes the removed
+caught a slot compare stuck at 0. On run 41's database its netlist patch
+adds 441 cells and removes 35 (run 39's: 515 and 104). `make eco-except` writes the removed
 cells as exceptions to the frozen placement into the build
 (`build/flow_eco/sakai_pbm/sakai_pbm_eco_removed.toml`), from the patch
 report of the database at hand, ahead of the ECO's sign-off, which
@@ -276,7 +302,9 @@ leaf swap of commit ed4d6cb brings it to 52.1 ps. In run 36 the stage
 added 763 cells, moved none, routed with 0 violations and signed off. In
 run 38 it added 695 cells and routed with 0 violations, and its
 sign-off failed only on the unlisted crossing (Status, above). In run 39
-it added 644 cells, moved none, routed with 0 violations and signed off.
+it added 644 cells, moved none, routed with 0 violations and signed off. In run 41 it
+added 493 cells, moved none and routed with 0 violations, and its
+sign-off failed on one pin's slew (Status, above).
 
 The synthesized netlist has about 66,000 cells against the plan's estimate
 of 48,000, with `APPENDS_PER_CYCLE` at 4. The expander synthesized alone
