@@ -20,6 +20,14 @@ set wq_setup_margin_ps 80.0
 set wq_slew_margin_pct 30
 set wq_cap_margin_pct  20
 
+# A signed-off driver keeps its master, so a far new load can take its
+# net over the slew limit. Run 41's tag compare read 327 ps at SS on an
+# input 49 um from its tag register, whose own output read 318 ps. Nets
+# whose driver or new loads lie over 80% of the kit's 320 ps give their
+# new loads a buffer of their own beside the driver.
+set wq_load_split_slew_ps 256.0
+set wq_load_split_buffer  BUFx4f_ASAP7_75t_L
+
 set out $::env(FLOW_DIR)
 set stage $::env(ECO_STAGE)
 set start $::env(ECO_START)
@@ -468,15 +476,54 @@ proc resize_fits {block inst cells_before} {
     return 1
 }
 
+# Nets of signed-off drivers with new loads and a pin over the split
+# limit, each with the driver's location and its new load pins. A net
+# whose only new load is a split buffer is not split again.
+proc slow_boundary_nets {} {
+    global cells_before wq_load_split_slew_ps
+    set nets {}
+    foreach pin [slew_violator_pins $wq_load_split_slew_ps] {
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {[dict exists $nets $net_name]} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {![dict exists $cells_before [$driver_inst getName]]} {
+            continue
+        }
+        set loads {}
+        set unsplit 0
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+            if {![dict exists $cells_before [$load_inst getName]]} {
+                lappend loads $load
+                if {![string match load_split* [$load_inst getName]]} {
+                    set unsplit 1
+                }
+            }
+        }
+        if {$unsplit} {
+            dict set nets $net_name [list [$driver_inst getLocation] $loads]
+        }
+    }
+    return $nets
+}
+
 set restored 0
 set kept_resized {}
+set load_splits 0
 # The new logic is repaired with every other cell held, once on
 # placement estimates and again, where it falls short, on the global
 # route's parasitics.
 proc repair_new_logic {} {
     global block cells_before new_insts new_pins dont_use_cells hold_delay_cells hold_margin_ps
     global wq_setup_margin_ps wq_slew_margin_pct wq_cap_margin_pct setup_repair_tns_pct
-    global slack_before restored kept_resized
+    global slack_before restored kept_resized load_splits wq_load_split_buffer
     # Every cell and net of the signed-off block is held, so that the
     # resizer works on the new logic alone. The cells and nets that meet the
     # new cells stay free, because the resizer stops on a held pin that it
@@ -530,6 +577,18 @@ proc repair_new_logic {} {
     release_test_inputs
     set_dont_use $dont_use_cells
     set slack_before [list [new_path_slack $new_pins max slow] [new_path_slack $new_pins min fast]]
+
+    # Split of slow boundary nets
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {net_name split} [slow_boundary_nets] {
+        lassign $split location loads
+        lassign $location x y
+        insert_buffer -buffer_cell $wq_load_split_buffer -load_pins $loads \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name load_split -net_name load_split
+        incr load_splits
+        puts "load split: [llength $loads] new loads of $net_name"
+    }
     repair_design -slew_margin $wq_slew_margin_pct -cap_margin $wq_cap_margin_pct
     # Buffer removal and cloning would take out or split cells of the
     # signed-off block, so both are left out, and so are pin swaps, which
@@ -708,6 +767,7 @@ puts $report [format "%-36s %10s" "new paths, setup and hold after" \
     "[new_path_slack $new_pins max slow] [new_path_slack $new_pins min fast]"]
 puts $report [format "%-36s %10d" "resized cells given their masters back" $restored]
 puts $report [format "%-36s %10d" "resized cells kept in place" [llength $kept_resized]]
+puts $report [format "%-36s %10d" "boundary nets split" $load_splits]
 close $report
 report_checks -path_delay max -scenes slow -through [get_pins $new_pins] -group_path_count 5 \
     -format full_clock_expanded > $out/reports/${stage}_new_setup.txt
@@ -751,7 +811,11 @@ report_check_types -max_slew -max_capacitance -violators > $out/reports/${stage}
 # repaired once more on the global route's parasitics, and the changed
 # cells are legalized and their nets routed again.
 set wq_grt_setup_margin_ps 40.0
-if {[new_path_slack $new_pins max slow] < $wq_grt_setup_margin_ps} {
+set grt_slow_nets [dict size [slow_boundary_nets]]
+set report [open $out/reports/${stage}_placement.txt a]
+puts $report [format "%-36s %10d" "slow boundary nets at GRT" $grt_slow_nets]
+close $report
+if {[new_path_slack $new_pins max slow] < $wq_grt_setup_margin_ps || $grt_slow_nets} {
     # On run 34's database the incremental route left a net of the patch
     # with a route to one of its three pins, and the repair stopped on it
     # (RSZ-0074). The block is therefore routed globally once in full, and
@@ -818,6 +882,7 @@ if {[new_path_slack $new_pins max slow] < $wq_grt_setup_margin_ps} {
     puts $report [format "%-36s %10s" "new paths, setup and hold after it" \
         "[new_path_slack $new_pins max slow] [new_path_slack $new_pins min fast]"]
     puts $report [format "%-36s %10d" "resized cells kept in place, in all" [llength $kept_resized]]
+    puts $report [format "%-36s %10d" "boundary nets split, in all" $load_splits]
     close $report
     report_checks -path_delay max -scenes slow -through [get_pins $new_pins] -group_path_count 5 \
         -format full_clock_expanded > $out/reports/${stage}_new_setup_grt.txt

@@ -141,6 +141,7 @@ module pbm_tracker
   logic                want_link;
   logic                want_tile;
   logic                slot_wait;
+  logic [CLASSES-1:0]  class_open;
   logic                form_ready;
   logic                form_urgent;
   logic                take_walk;
@@ -327,8 +328,9 @@ module pbm_tracker
   // A formation never issues beside a class 1 to 3 pair fill, which takes
   // from the same row in the same cycle. In the issue state the fill
   // reduces to a waiting chunk of a class whose pair slot is empty.
-  assign slot_wait   = (~slot_valid & chunk_valid[CLASSES-1:1]) != '0;
-  assign form_ready  = list_found && buffer_count != '0 && start_count != 4'(STARTS) && !slot_wait;
+  assign slot_wait   = (~slot_valid & chunk_valid[CLASSES-1:1] & class_open[CLASSES-1:1]) != '0;
+  assign form_ready  = list_found && buffer_count != '0 && start_count != 4'(STARTS) && !slot_wait
+                       && class_open[0];
   assign form_urgent = form_ready && start_count < 4'(STARTS / 2);
 
   assign want_walk  = walk_active && free_open;
@@ -728,7 +730,8 @@ module pbm_tracker
   always_comb begin
     slot_fill = '0;
     for (int c = 1; c < CLASSES; c++) begin
-      if (slot_fill == '0 && !slot_valid[c] && chunk_valid[c] && init_done && list_found && !form_write) begin
+      if (slot_fill == '0 && !slot_valid[c] && chunk_valid[c] && class_open[c] && init_done && list_found
+          && !form_write) begin
         slot_fill[c] = 1'b1;
       end
     end
@@ -857,6 +860,17 @@ module pbm_tracker
       if (out_valid) begin
         offered[{out_bank, out_class}] <= 1'b1;
       end
+    end
+  end
+
+  // While a bank holds a parked append of the current pass, a freed
+  // descriptor goes only into a pair of a class that a bank without the
+  // hold wants, because a pair of any other class would sit unoffered
+  // until the notice, which waits for the parked bank.
+  always_comb begin
+    class_open = {CLASSES{pair_hold == '0}};
+    for (int b = 0; b < BANKS; b++) begin
+      class_open = class_open | (want[b*CLASSES +: CLASSES] & ~{CLASSES{pair_hold[b]}});
     end
   end
 
