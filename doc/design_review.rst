@@ -42,7 +42,9 @@ title and section.
 |     |                                          |          | (section 6.8), and while a parked append |                              |
 |     |                                          |          | of the current pass waits, the banks     |                              |
 |     |                                          |          | whose sweep has ended are offered no     |                              |
-|     |                                          |          | pair (section 6.7).                      |                              |
+|     |                                          |          | pair, and a free descriptor is joined    |                              |
+|     |                                          |          | only into a pair of a class that a bank  |                              |
+|     |                                          |          | of the current pass wants (section 6.7). |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | R2  | The tiler outruns the renderer until the | High     | An append that cannot get a chunk is     | ``slow_renderer``, and       |
 |     | pool is empty, and every bank stalls at  |          | parked, and flushes and head fetches     | ``watermark`` (phase         |
@@ -285,24 +287,31 @@ fails a run, and each is kept open here.
 - The withdrawal of a flush whose bank ends its sweep between the send
   and the bank's handshake (section 6.8) is argued from the RTL. No run
   reaches it.
-- By reading the RTL, the hold on pair offers of section 6.7 follows a
-  bank's park by two cycles, so a pair formed before the flushes can
-  still reach a bank whose sweep has ended in that window. Pairs that the
-  flushes free come later, since each needs a flush, a render and its
-  tile-completes. The tracker also forms up to eight list-start pairs
-  and one pair of each of classes 1 to 3 ahead of any want, and each
-  takes a free descriptor whatever the parked append's class. An
-  append parked on one class may therefore wait for further flushes until
-  those are full. No run builds either state.
-- The run ``descriptors_out_ended_banks_pairs`` parks bank 2 only, with
-  list-start pairs only, at one seed, on the expander width of the
-  build and with WATERMARK at 0x7FFF and no descriptor reserve. Chunk
-  switches of classes 1 to 3, other banks in bank 2's role and the reset
-  values of the registers are not tried. It judges the park of banks 3,
-  0 and 1 from a snapshot of 0 free descriptors and its own counts, which
-  assume two list-start pairs held by each bank and eight formed by the
-  tracker, and it waits 15,000 cycles for notice 1, below the bench's
-  stall watchdog, where the mended RTL needs about 300.
+- By reading the RTL, the hold of section 6.7 follows a bank's park by
+  two cycles, so a pair formed before the flushes can still reach a bank
+  whose sweep has ended in that window. Pairs that the flushes free come
+  later, since each needs a flush, a render and its tile-completes. Pairs
+  formed before the hold keep their descriptors, and one of a class that
+  no bank of the current pass wants is offered to no bank while the hold
+  lasts.
+  During the hold the tracker forms only classes that the banks of the
+  current pass want, but a bank wants every class whose pool in it is
+  not full, and pairs of classes 1 to 3 are formed ahead of list-start
+  pairs. An append parked on one class may therefore wait for as many
+  further flushes as its bank has other classes to refill. No run builds
+  these states.
+- The run ``descriptors_out_ended_banks_pairs`` parks bank 2 only, at
+  one seed, on the expander width of the build and with WATERMARK at
+  0x7FFF and no descriptor reserve. Its parked appends in bank 2 and in
+  banks 0, 1 and 3 are list starts. With no descriptor free, it switches
+  one list each into classes 1, 2 and 3 in banks 0 and 1, which empties
+  the tracker's pairs of those classes. Chunk switches that park, other
+  banks in bank 2's role and the reset values of the registers are not
+  tried. No port shows the tracker's pairs, so the run judges them, and
+  the park of banks 3, 0 and 1, from snapshots of 0 free descriptors and
+  its own counts, which assume two list-start pairs held by each bank and
+  eight formed by the tracker. It waits 15,000 cycles for notice 1, below
+  the bench's stall watchdog, where the mended RTL needs about 300.
 - By reading the RTL, the scan of section 6.8 finds memory only in OPEN
   lists. If a bank parks while every other descriptor is in lists that
   other banks' sweeps have already closed, binning waits for the renderer

@@ -262,9 +262,10 @@ so an append can park with no descriptor free while every other descriptor
 belongs to an OPEN list that the largest-bin table does not hold. The
 controller then flushes bins in turn until the append can take a pair
 (section 6.8). Partial renders of the next pass, which wait for the notice
-of the current one, do not hold this up, and the pairs that the flushes
-free are offered only to the banks still in the current pass (section
-6.7).
+of the current one, do not hold this up. The descriptors that the flushes
+free are joined only into pairs of classes that the banks still in the
+current pass want, and those pairs are offered only to those banks
+(section 6.7).
 
 5.6 List start offset
 ---------------------
@@ -463,13 +464,21 @@ The descriptor macro has one port, so a descriptor update is a read and a
 write of its row, two cycles. The free list is 1,024 flops with a pipelined
 find-first-set. The tracker joins a chunk of each class with a free
 descriptor and offers the pair to the banks that want that class, in turn.
-While a bank of the current pass holds a parked append, the banks whose
-sweep of that pass has ended are offered no pair of any class, because
-their lists free nothing before the notice, which waits for the parked
-bank. The overflow controller gives the tracker this hold for each bank
-from a flop, two cycles after the bank reports the park. A class-0
+It holds one pair of each of classes 1 to 3 and up to eight list-start
+pairs. An empty pair of classes 1 to 3 is filled first, lowest class
+first, and list-start formation waits while one can be filled. A class-0
 pair's descriptor is written at once, so list-start pairs are delivered at
-up to one a cycle and the start of a pass does not stall the banks. A link
+up to one a cycle and the start of a pass does not stall the banks.
+
+While a bank of the current pass holds a parked append, the banks whose
+sweep of that pass has ended are held. They are offered no pair of any
+class, because their lists free nothing before the notice, which waits for
+the parked bank. During the hold a free descriptor is joined only with a
+chunk of a class that a bank without the hold wants, and only such a class
+holds list-start formation back. A pair of any other class would keep its
+descriptor from the parked append until the notice. The overflow
+controller gives the tracker the hold for each bank from a flop, two
+cycles after the bank reports the park. A link
 reads the previous descriptor for its head unit and writes the new one. A
 close sets the closed flag and the mask and returns the handle to the bank.
 A tile-complete that brings a mask to zero starts a walk from the last
@@ -509,8 +518,9 @@ ended, whose lists can free nothing before the notice, and bins that
 already have a partial render in flight. A bin that is not OPEN refuses
 and is passed. An OPEN bin is flushed and rendered as usual, and the scan
 resumes after its list has been freed if the append is still parked.
-The pairs that such flushes free go to the banks of the current pass
-only (section 6.7). A refusal therefore stalls the controller only while
+The descriptors that such flushes free are joined into pairs of the
+classes that the banks of the current pass want, and those pairs go to
+those banks only (section 6.7). A refusal therefore stalls the controller only while
 no OPEN bin of the current pass holds memory.
 
 Flushes are tagged with their pass by counting sweeps. Each bank keeps a

@@ -2084,14 +2084,28 @@ module sakai_pbm_directed_tb;
   localparam int ENDED_LATE_FETCH   = 15000;
   localparam int ENDED_NOTICE_WAIT  = 15000;
 
+  // Append at which a list enters each chunk class when it starts at entry
+  // 0 of its first chunk. Each later start entry brings the switches one
+  // append earlier.
+  localparam int CLASS_ENTRY_APPENDS [4] = '{1, 256, 1279, 5374};
+
+  // Pass-2 lists that switch chunk class with no descriptor free, as bin x,
+  // bin y and the class entered. (29, 10) is untouched, (29, 2) holds a
+  // two-chunk list and (8, 12) a three-chunk list, outside the rows that
+  // reach their fourth chunk.
+  localparam int ENDED_SWITCHES [3][3] = '{'{29, 10, 1}, '{29, 2, 2}, '{8, 12, 3}};
+
   // descriptors_out_ended_banks_pairs: bin (0, 1) is left CLOSED after pass
   // 0, so bank 2's appends of pass 1 to (0, 1), (2, 1) and (4, 1) wait
   // while banks 0, 1 and 3 sweep pass 1 and are fetched. Pass 2 in those
-  // banks then takes every descriptor, with list starts parked in banks 3,
-  // 0 and 1. Once (0, 1) is fetched, bank 2 parks at (4, 1) with no
-  // descriptor free, and the pairs that the flushes of its pass-1 lists
-  // free must reach it rather than the banks of pass 2. Notice 1 must then
-  // follow, with every list of passes 1 and 2 as the tiler sent it.
+  // banks then takes every descriptor, with list starts parked in bank 3.
+  // Lists of banks 0 and 1 then switch into chunk classes 1, 2 and 3, so
+  // the tracker's pairs of those classes go to refill the banks' pools and
+  // none is prepared again. List starts then park in banks 0 and 1. Once
+  // (0, 1) is fetched, bank 2 parks at (4, 1) with no descriptor free, and
+  // the pairs that the flushes of its pass-1 lists free must reach it
+  // rather than the banks of pass 2. Notice 1 must then follow, with every
+  // list of passes 1 and 2 as the tiler sent it.
   task automatic descriptors_out_ended_banks_pairs();
     logic [63:0] words [$];
     logic [8:0]  bin_list [$];
@@ -2099,9 +2113,17 @@ module sakai_pbm_directed_tb;
     snapshot_t   now;
     snapshot_t   loaded;
     snapshot_t   held;
+    snapshot_t   switched;
     int          taken;
     int          four_rows;
     int          bank3_starts;
+    int          switch_bin;
+    int          switch_class;
+    int          switch_append;
+    int          appends;
+    int          first;
+    int          last;
+    int          key;
     int          held_renders;
     int          pass1_renders;
     int          pass2_bins;
@@ -2223,6 +2245,46 @@ module sakai_pbm_directed_tb;
         return;
       end
       wait_cycles(50);
+    end
+
+    // Chunk switches in banks 0 and 1
+    foreach (ENDED_SWITCHES[i]) begin
+      switch_bin    = bin_of(ENDED_SWITCHES[i][0], ENDED_SWITCHES[i][1]);
+      switch_class  = ENDED_SWITCHES[i][2];
+      switch_append = CLASS_ENTRY_APPENDS[switch_class] - start_offset(9'(switch_bin));
+      key           = pass_key(2, switch_bin);
+      appends       = directed_count.exists(key) ? directed_count[key] : 0;
+      first         = switch_class == 1 ? 0 : CLASS_ENTRY_APPENDS[switch_class - 1] - start_offset(9'(switch_bin));
+      last          = switch_class == 1 ? 0 : switch_append - 1;
+      if (appends < first || appends > last) begin
+        fail($sformatf("%s: bin %0d of bank %0d holds %0d appends of pass 2 ahead of its switch into class %0d, %0d to %0d expected",
+                       where, switch_bin, bin_bank(switch_bin), appends, switch_class, first, last));
+        return;
+      end
+      words.delete();
+      for (int append = appends; append < switch_append; append++) begin
+        words.push_back(bin_primitive(switch_bin, address));
+        address += 64;
+      end
+      directed_send(words, ENDED_STALL, taken);
+      if (taken != words.size()) begin
+        snapshot(now);
+        fail($sformatf("%s: %0d of %0d appends to bin %0d of bank %0d taken on its way into class %0d, STATUS %h, %0d free descriptors",
+                       where, taken, words.size(), switch_bin, bin_bank(switch_bin), switch_class, now.status,
+                       now.free_descs));
+        return;
+      end
+    end
+
+    // Descriptors still out
+    wait_writes_done();
+    snapshot(switched);
+    $display("- %s: after the switches into classes 1 to 3, %0d free descriptors, %0d free units, STATUS %h, %0d partial renders",
+             where, switched.free_descs, switched.free_units, switched.status, directed_renders);
+    if (switched.free_descs != 0 || directed_renders != 0) begin
+      fail($sformatf("%s: %0d free descriptors and %0d partial renders after the switches into classes 1 to 3, 0 and none expected",
+                     where, switched.free_descs, directed_renders));
+      return;
     end
 
     // List starts in banks 0 and 1, interleaved
