@@ -714,7 +714,10 @@ one of them for the APB domain. Once the clock trees are built, each chain
 is ordered again along its tree, so that the flops of one clock leaf follow
 each other (section 13.5). No chain mixes clocks or ends on a
 synchronizer's first stage. Clock gates are ``ICGx1`` cells behind
-``pbm_clock_gate``, with their test enable on ``scan_en``.
+``pbm_clock_gate``, with their test enable on ``scan_en``. Ahead of the
+clock trees each is swapped to ``ICGx3``, which has the same pins, because
+the gate drives its branch's root wire of 20 to 35 um and ``ICGx1`` left
+gated branches up to 80 ps late once routed (run 42).
 
 9 Ports
 =======

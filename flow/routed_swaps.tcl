@@ -218,9 +218,16 @@ proc clock_fanout_late {cell limit_ps cache_name} {
 # its clock path whose whole fan-out is that late takes its SLVT twin,
 # which is faster at the same outline: the leaf buffer first, and above
 # it the buffers and the clock gate of a late gated branch. Rounds repeat
-# until the spread is within goal_ps or no such cell is left. Returns the
-# swapped instances.
-proc clock_leaf_swaps {clock goal_ps} {
+# until the spread is within goal_ps or no such cell is left.
+#
+# Where every late register's path is SLVT up to a cell that also clocks
+# registers within goal_ps, the round takes the nearest LVT cell whose
+# registers all arrive more than floor_ps after the earliest, since a
+# swap gains less than floor_ps and so leaves the earliest arrival as it
+# was. Run 42's timing ECO left two gated tag branches 80.5 ps after the
+# earliest register, behind two delay buffers and a leaf buffer of the
+# tree that also clock registers on time. Returns the swapped instances.
+proc clock_leaf_swaps {clock goal_ps {floor_ps 20.0}} {
     set swapped {}
     for {set round 0} {$round < 8} {incr round} {
         set rows [register_clock_arrivals $clock]
@@ -229,21 +236,26 @@ proc clock_leaf_swaps {clock goal_ps} {
             break
         }
         set limit [expr {$earliest + $goal_ps}]
-        set late_cache {}
         set cells {}
-        foreach row $rows {
-            lassign $row arrival pin inst
-            if {$arrival <= $limit} {
-                continue
-            }
-            set cell [clock_driver_cell $pin]
-            while {$cell ne "" && [is_clock_tree_cell $cell] && [clock_fanout_late $cell $limit late_cache]} {
-                set master_name [get_property [get_lib_cells -of_objects $cell] name]
-                if {[slvt_twin $master_name] ne "NULL"} {
-                    dict set cells [get_full_name $cell] [sta::sta_to_db_inst $cell]
-                    break
+        foreach fanout_limit [list $limit [expr {$earliest + $floor_ps}]] {
+            set late_cache {}
+            foreach row $rows {
+                lassign $row arrival pin inst
+                if {$arrival <= $limit} {
+                    continue
                 }
-                set cell [clock_driver_cell [clock_input_pin $cell]]
+                set cell [clock_driver_cell $pin]
+                while {$cell ne "" && [is_clock_tree_cell $cell] && [clock_fanout_late $cell $fanout_limit late_cache]} {
+                    set master_name [get_property [get_lib_cells -of_objects $cell] name]
+                    if {[slvt_twin $master_name] ne "NULL"} {
+                        dict set cells [get_full_name $cell] [sta::sta_to_db_inst $cell]
+                        break
+                    }
+                    set cell [clock_driver_cell [clock_input_pin $cell]]
+                }
+            }
+            if {[dict size $cells]} {
+                break
             }
         }
         if {[dict size $cells] == 0} {

@@ -3,6 +3,28 @@
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------
+
+# The RTL's gate wrapper holds the kit's ICGx1, which drives the root
+# wire of its branch, 20 to 35 um long, to the first tree buffer. Run 42
+# routed the wire of a gated tag branch at 13.3 fF against 4.8 fF
+# estimated here, and that branch arrived 80.5 ps after the earliest
+# register. Every gate takes the x3 cell, with the same pins and one
+# site wider, which on run 42's final extraction brought that branch
+# 57 ps earlier. The legalization below makes room for it.
+set gates_swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+        incr gates_swapped
+    }
+}
+if {$gates_swapped == 0} {
+    error "found no ICGx1_ASAP7_75t_L clock gate to swap"
+}
+
+# ------------------------------------------------------------------
 # Port buffer
 # ------------------------------------------------------------------
 

@@ -90,6 +90,7 @@ set apb_scan_chain       7
 
 set clock_wire_layer     M5
 set min_clock_layer      M4
+set clock_gate_cell      ICGx3_ASAP7_75t_L
 set clock_port_buffer    BUFx24_ASAP7_75t_L
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
