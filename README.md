@@ -67,28 +67,41 @@ the sign-off run's unless the row names another source.
 ## Status
 
 **Release 1.3** (tag `v1.3`, run 39, `runs/39_clean_signoff.rst`) is
-the last signed-off release. The current commit's RTL adds a third mend
-to it, and the three mends of the table below have been laid out
-together once, in run 41 (`runs/41_clean_signoff.rst`), one `make
-signoff` of commit a3be04e from an empty `build/`. Its frozen database
-signed off (SIGNOFF PASS, 28 checks) with every project check passing,
-but its write-queue ECO database failed sign-off on one pin's slew:
+the last signed-off release. The current commit's RTL adds two mends to
+it (the first two rows of the table below), and is not signed off.
 
-    fail slew/func/SS: 1 pins over; worst eco_wq_093354/B 0.3272 ns (at most 0.32)
-    SIGNOFF FAIL sakai_pbm_eco (not signed off): 28 passed; failed: electrical
+The last finished layout is run 41 (`runs/41_clean_signoff.rst`), one
+`make signoff` of commit a3be04e, which has the pair hold but not the
+formation mend. The table above gives its figures. Its frozen database
+signed off with every project check passing, but its write-queue ECO
+database failed on one pin's slew (327.2 ps against 320 ps at SS on
+`eco_wq_093354/B`, driven by a signed-off tag register over 49 um).
+Commit e4f638c gives such loads a buffer of their own beside their
+driver in the ECO's repair.
 
-The pin is an input of the ECO's tag compare. It is driven by the
-signed-off tag register `u_line_path.g_tag[12].tag[11]` (SDFHx1, QN)
-over 22.6 fF of wire, 49 um away, and the ECO's repair holds every
-signed-off cell, so neither the driver nor its net changed. The ECO's
-swap session found it among four pins over its 304 ps margin and swapped
-nothing, because it leaves registers alone. The current commit is
-therefore not signed off, no release was made, and the item stands in
-`signoff/pending`. Release 1.3 stays the release to use, without the
-third mend.
+Run 42 (`runs/42_clean_signoff.rst`), one `make signoff` of commit
+e4f638c, which has both mends, signed off the frozen database (SIGNOFF
+PASS, 28 checks, setup +16.4 ps at SS, hold +0.3 ps at FF), but two of
+the project's checks failed on it:
+
+    FAIL clock trees: clk skew 80.5 ps at SS, over 60 ps
+    FAIL clock trees: clk skew 67.9 ps at FF, over 60 ps
+    SCAN SHIFT FAIL: no model of ICGx1_ASAP7_75t_SL
+
+The late registers were gated tag branches whose ICGx1 gates drove root
+wires routed at nearly three times their estimated capacitance, and the
+swap session had placed SLVT clock gates that the scan-shift script had
+no model for. Commit d256327 swaps every clock gate to ICGx3 ahead of the
+clock trees and gives the script a model for each gate master. Run 42
+was stopped in its write-queue ECO's detailed route, after the ECO's
+placement and global route had split 15 slow boundary nets and left no
+slew or capacitance violator on the global route's estimate. The ECO's
+slew fix has therefore not yet been read on a routed database, and the
+items of `signoff/pending` stay open.
 
 | Fault | Release | Mend | Runs |
 |---|---|---|---|
+| Binning stopped for good when the descriptors that flushes freed for a parked append of the ending pass were joined into pairs of classes 1 to 3 that no bank of that pass wanted, while list-start formation waited for the last empty one | 1.3 | While a bank of the current pass holds a parked append, a free descriptor is joined only with a chunk of a class that a bank without the hold wants, and only such a class holds list-start formation back (block specification, sections 5.5, 6.7 and 6.8) | `descriptors_out_ended_banks_pairs`, with its chunk switches into classes 1 to 3 |
 | Binning stopped for good when the pairs freed by flushes of the current pass went to banks whose sweep had ended, for their parked list starts of the next pass, while a bank of the current pass stayed parked | 1.3 | While a bank of the current pass holds a parked append, the tracker offers no pair of any class to the banks whose sweep has ended (block specification, sections 5.5, 6.7 and 6.8) | `descriptors_out_ended_banks_pairs` |
 | Binning stopped for good while partial renders of the next pass, flushed in a bank whose sweep had ended, held overflow slots: the scan of bins outside the largest-bin table waited for every slot to be free | 1.2 | The scan waits only for partial renders of the current pass and passes over banks whose sweep has ended, and a partial render of a later pass never takes the last free slot (block specification, sections 5.5 and 6.8) | `descriptors_out_next_pass_slots`, `descriptors_out_slots_held` |
 | After a short core reset during a snapshot, COMMIT[1] fell, rose again without a write, and the next SNAPSHOT write was lost | 1.2 | The core keeps its reset flag until the APB side returns it, which the APB side does once its three acknowledge stages are empty (section 6.10, interface specification sections 4 and 6) | `snapshot_reset_rewrite` |
@@ -123,21 +136,19 @@ rehearsal of commit a3be04e.
 
 Open:
 
-- The write-queue ECO database of run 41 misses the slew limit on one
-  pin (327.2 ps at SS on `eco_wq_093354/B`, Status above), and the
-  swap session left four pins over its 304 ps margin. In run 39 the
-  same kind of pin stood at 305.5 ps. The ECO's repair holds every
-  signed-off cell, so a tag register far from the compare drives it over
-  a long wire. A buffer at the register for the new load, or the ECO's
-  placement of the compare nearer the tags, is the next step, and it
-  needs one more `make signoff`.
-- `clk` skew at FF lies close to the plan's 60 ps: 59.4 ps on run 41's
-  frozen database and 58.8 ps on its ECO database. The leaf balance and
-  the leaf swaps of both ECO stages judge the arrivals at SS only. A
-  rebuild that routes a few leaves differently may miss the target at
-  FF.
-- Setup at SS on run 41's frozen database is +3.5 ps and on its ECO
-  database +2.0 ps, against +16.9 and +7.2 ps in release 1.3.
+- The write-queue ECO's slew limit has not been read since the load
+  split of commit e4f638c: run 41's ECO database missed it on one pin
+  (327.2 ps at SS), and run 42 was stopped before its ECO's detailed
+  route. The split buffers every new load of a signed-off net whose
+  driver or new loads read over 256 ps, a threshold set from run 41's
+  figures alone.
+- `clk` skew: run 42's frozen database missed the plan's 60 ps at both
+  corners (80.5 ps at SS, 67.9 ps at FF), and run 41's stood at 59.4 ps
+  at FF. The gate swap of commit d256327 was judged on run 42's
+  placement up to the global route's estimate only. The leaf balance
+  and the leaf swaps judge the arrivals at SS only.
+- Hold at FF on run 42's frozen database is +0.3 ps, on a scan hop of
+  the tracker. Setup at SS on run 41's databases was +3.5 and +2.0 ps.
 - The timing ECO's wire split and its long-net hold round were set from
   run 40's database alone: the split takes loads over 304 ps whose slew
   comes more than half from the wire, and the round keeps nets whose
