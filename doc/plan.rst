@@ -966,7 +966,10 @@ the leaf buffer first, and once the leaf is SLVT, a buffer above it or the
 clock gate of a late gated branch. Run 34's timing ECO left the 64
 registers of one gated slot (``u_line_path.u_lane2.g_slot[0]``) 7 ps past
 the goal with all their leaf buffers SLVT, and ``clk`` skew at SS at
-67.0 ps. The swaps repeat until the spread is within 55 ps or no such
+67.0 ps. Where every late register's path is SLVT up to a cell that
+also clocks registers on time, the nearest LVT cell whose registers all
+arrive over 20 ps after the earliest is taken, since a swap gains less
+than that. The swaps repeat until the spread is within 55 ps or no such
 cell is left. Where a corner's setup or hold slack then falls below zero,
 every such swap is undone. The same session gives the drivers of pins over 304 ps
 (5% under the slew limit) their SLVT twins, since run 26's route left two
@@ -1164,3 +1167,11 @@ check's cells, when held in that area, had wires of up to 114 um to their
 sources and loads. The ECO stage therefore places the new
 cells among the cells that they connect to, and the area of lower density
 is left unused (runs 25 and 27).
+
+The new logic is repaired with every signed-off cell held, so a
+signed-off register keeps its drive however far its new loads lie. Run
+41's tag compare read 327 ps of slew at SS on an input 49 um from its tag
+register. Where the driver or a new load of a signed-off net reads over
+256 ps (80% of the limit), on placement estimates or on the global
+route's, the new loads get one buffer beside the driver (15 nets in run
+43).

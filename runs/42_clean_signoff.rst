@@ -95,6 +95,7 @@ Item (sign-off unless named)           Run 41                    Run 42
 =====================================  ========================  ========================
 Hold cells (``make flow-hold-cells``)  1,855                     2,171
 Synthesized cells                      67,758                    68,158
+Placed cells                           76,037                    76,486
 Cell area                              11,785.2 um2              11,813 um2
 Wire length                            682,723 um                687,540 um
 Power, workload at TT                  169.1 mW                  169.1 mW

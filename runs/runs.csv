@@ -52,5 +52,7 @@ run,record,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 40,40_clean_signoff.rst,make signoff of 1b25361 (pair hold) from an empty build/; routed 0 violations; SIGNOFF FAIL sakai_pbm (25 passed; ir 2.02% on VDD at an unconnected rail under the descriptor macro; setup -45.2 ps m_axi_wready to w_fire through three hold cells; slew 339.6 ps at FF on the scan enable net); clk skew 57.1 ps at SS and 52.4 ps at FF; stopped in the write-queue ECO,-45.2,-45.2,12.6,0,0,11790.9,76093
 41,41_clean_signoff.rst,make signoff of a3be04e (row cut clear of the macros' strap gap; wire split; long-net hold round) from an empty build/; routed 0 violations; SIGNOFF PASS sakai_pbm (28 checks); every project check passes (clk skew 55.8 ps at SS and 59.4 ps at FF); IR 1.080% on VDD,3.5,0.0,12.1,0,0,11785.2,76037
 41e,41_clean_signoff.rst,write-queue ECO on run 41's frozen database (493 cells added 35 removed 0 moved); routed 0 violations in 20 passes; SIGNOFF FAIL sakai_pbm_eco (28 passed; electrical: eco_wq_093354/B at 327.2 ps against 320 ps at SS); check-clock-trees passes (55.2 ps at SS and 58.8 ps at FF),2.0,0.0,11.3,0,0,11841.7,76495
-42,42_clean_signoff.rst,make signoff of e4f638c (formation mend of the tracker; load split in the write-queue ECO) from an empty build/; routed 0 violations; SIGNOFF PASS sakai_pbm (28 checks); check-clock-trees fails (clk skew 80.5 ps at SS and 67.9 ps at FF: gated tag branches behind ICGx1); scan-shift fails (no model of ICGx1_ASAP7_75t_SL); IR 1.067% on VDD,16.4,0.0,0.3,0,0,11813,
+42,42_clean_signoff.rst,make signoff of e4f638c (formation mend of the tracker; load split in the write-queue ECO) from an empty build/; routed 0 violations; SIGNOFF PASS sakai_pbm (28 checks); check-clock-trees fails (clk skew 80.5 ps at SS and 67.9 ps at FF: gated tag branches behind ICGx1); scan-shift fails (no model of ICGx1_ASAP7_75t_SL); IR 1.067% on VDD,16.4,0.0,0.3,0,0,11812.9,76486
 42e,42_clean_signoff.rst,write-queue ECO on run 42's frozen database: placed and globally routed (505 new cells; 15 boundary nets split; no slow boundary net and no electrical violator at the global route); stopped in its detailed route to start run 43,,,,0,,,
+43,43_clean_signoff.rst,make signoff of d256327 (ICGx3 clock gates; leaf swaps with a 20 ps floor; scan-shift models of every gate master) from an empty build/; routed 0 violations; SIGNOFF PASS sakai_pbm (28 checks); every project check passes (clk skew 54.3 ps at SS and 55.4 ps at FF); IR 1.162% on VDD,20.0,0.0,8.8,0,0,11843.3,76776
+43e,43_clean_signoff.rst,write-queue ECO on run 43's frozen database (505 cells added 106 removed 0 moved; 15 boundary nets split); routed 0 violations in 6 passes; no pin over any electrical limit (worst slew 274.2 ps at SS); SIGNOFF FAIL sakai_pbm_eco only on two stale pending rows; check-clock-trees passes (54.5 ps at SS and 55.6 ps at FF),18.9,0.0,9.0,0,0,11895.2,77175

@@ -16,9 +16,8 @@ at 937.5 MHz (1,066.7 ps), with 22 SRAM macros.
 
 ![Routed layout](runs/sakai_pbm_routed.png)
 
-The picture is run 41's frozen database (the timing ECO's, `7_eco`),
-drawn by `flow/image.tcl`. It signed off, but its write-queue ECO
-database did not (Status, below).
+The picture is run 43's frozen database (the timing ECO's, `7_eco`),
+drawn by `flow/image.tcl`.
 
 The specification is `doc/plan.rst`, the ports, registers and ordering rules
 are in `doc/interface.rst`, and `doc/integration.rst` holds the notes for chip
@@ -27,77 +26,67 @@ run that covers each, and `doc/protocol_models.rst` the two Murphi models.
 
 ## Targets and measured results
 
-The figures come from run 41 (`runs/41_clean_signoff.rst`), one `make
-signoff` on a fresh clone of commit a3be04e with `build/` linked to an
+The figures come from run 43 (`runs/43_clean_signoff.rst`), one `make
+signoff` on a fresh clone of commit d256327 with `build/` linked to an
 empty folder. It built the block from synthesis, signed off the frozen
 database, took the write-queue ECO on it and ran that database's
-sign-off, which failed on one pin's slew (Status, below). Each figure is
-the sign-off run's unless the row names another source.
+sign-off. Each figure is the sign-off run's unless the row names another
+source.
 
-| Target | Specification | Frozen, run 41 | ECO, run 41 |
+| Target | Specification | Frozen, run 43 | ECO, run 43 |
 |---|---|---|---|
-| Setup and hold after the clock trees, SS and FF | no negative slack | setup +20.7 ps (SS) and +163.8 ps (FF), hold +24.2 ps (SS) and +9.1 ps (FF) (`reports/4_cts_timing.txt`); the global route ended at -22.5 ps (SS), repaired by the timing ECO, and the final stage at +5.1 ps | new paths +142.0 ps at SS on placement estimates and +48.6 ps on the global route after their repair; the block +2.0 ps (SS) after the route, hold +12.3 ps (SS) and +11.3 ps (FF) |
+| Setup and hold after the clock trees, SS and FF | no negative slack | setup +14.5 ps (SS) and +158.2 ps (FF), hold +29.4 ps (SS) and +9.1 ps (FF) (`reports/4_cts_timing.txt`); the global route ended at -67.3 ps (SS) and the final stage at -80.1 ps, both repaired by the timing ECO | new paths +60.2 ps at SS on placement estimates and +147.5 ps on the global route; 15 boundary nets given a buffer beside their driver, none left slow at the global route; the block +18.9 ps (SS) after the route, hold +24.9 ps (SS) and +9.0 ps (FF) |
 | Global route overflow | none before detailed routing | 0 | 0 |
-| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block, 20 passes) |
-| Setup, extracted parasitics | no negative slack | func +3.5 ps at SS, +136.9 ps at TT, +189.6 ps at FF; shift +792.3, +877.4 and +921.6 ps; TNS 0 | func +2.0 ps at SS, +139.3 ps at TT, +192.3 ps at FF; shift +789.7, +875.5 and +920.2 ps; TNS 0 |
-| Hold, extracted parasitics | no negative slack | +12.8 ps at SS, +14.0 ps at TT, +12.1 ps at FF (func and shift); TNS 0 | +12.3 ps at SS, +14.3 ps at TT, +11.3 ps at FF; TNS 0 |
-| Slew and capacitance | within Liberty's limits | no pin over (worst slew 277.7 ps against 320 ps at SS; capacitance 20.81 fF against 23.04 fF) | **one pin over**: `eco_wq_093354/B` at 327.2 ps against 320 ps at SS (func and shift) |
-| Standard cells | about 48,000 (limit 96,000) | 67,758 synthesized, 76,037 placed | 67,933 synthesized from the patched RTL, 76,495 placed (493 added, 35 removed) |
-| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 1,855 | not counted |
-| Cell area | recorded | 11,785.2 um2 | 11,841.7 um2 |
+| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block, 6 passes) |
+| Setup, extracted parasitics | no negative slack | func +20.0 ps at SS, +117.5 ps at TT, +168.7 ps at FF; shift +791.8, +877.3 and +921.8 ps; TNS 0 | func +18.9 ps at SS, +117.3 ps at TT, +168.8 ps at FF; shift +791.4, +877.1 and +921.7 ps; TNS 0 |
+| Hold, extracted parasitics | no negative slack | +24.7 ps at SS, +20.6 ps at TT, +8.8 ps at FF (func and shift); TNS 0 | +24.9 ps at SS, +19.0 ps at TT, +9.0 ps at FF; TNS 0 |
+| Slew and capacitance | within Liberty's limits | no pin over (worst slew 264.0 ps against 320 ps at SS; capacitance 20.59 fF against 23.04 fF) | no pin over (worst slew 274.2 ps against 320 ps at SS; capacitance 20.43 fF against 23.04 fF) |
+| Standard cells | about 48,000 (limit 96,000) | 68,158 synthesized, 76,776 placed | 67,977 synthesized from the patched RTL, 77,175 placed (505 added, 106 removed) |
+| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 2,246 | not counted |
+| Cell area | recorded | 11,843.3 um2 | 11,895.2 um2 |
 | Macros | 22 | 22 | 22 |
 | SLVT share | at most 25% | 11.3% of synthesized cells, 10.7% of placed cells at placement | not measured |
-| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.60% at the floorplan and 60.27% after the timing ECO (measured) | 60.42% after the ECO (outline frozen) |
+| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.66% at the floorplan and 60.43% after the timing ECO (measured) | 60.57% after the ECO (outline frozen) |
 | Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same (frozen) |
-| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 55.8 ps (SS) and 59.4 ps (FF), insertion 328.6 to 384.3 ps (SS) and 192.9 to 252.3 ps (FF); apb_pclk 7.2 and 7.4 ps, insertion up to 97.8 ps (SS) (`check-clock-trees`) | clk skew 55.2 ps (SS) and 58.8 ps (FF), insertion 327.8 to 383.0 ps (SS) and 192.7 to 251.4 ps (FF); apb_pclk 7.1 and 7.3 ps (`check-clock-trees`) |
-| Port register arrival | within 5% of the period or 30 ps of the mean | 20.3 ps at SS, 24.1 ps at FF in func (limit 53.3 ps) | 23.6 ps at FF (sign-off figure) |
-| Hold buffers on macro inputs | recorded | 37 of 485 after the clock trees (`reports/4_cts_macro_hold.txt`) | no change |
-| Static IR drop per rail | 2% | 1.080% on VDD, 1.372% on VSS (estimate: abstract macros) | 1.08% and 1.37% (estimate) |
-| Power, workload | recorded | 169.1 mW at TT, 146.9 mW of it in the macros (estimate) | 169.1 mW (estimate) |
+| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 54.3 ps (SS) and 55.4 ps (FF), insertion 293.3 to 347.5 ps (SS) and 178.8 to 234.1 ps (FF); apb_pclk 6.8 and 7.0 ps, insertion up to 97.5 ps (SS) (`check-clock-trees`) | clk skew 54.5 ps (SS) and 55.6 ps (FF), insertion 294.1 to 348.5 ps (SS) and 179.0 to 234.6 ps (FF); apb_pclk 7.1 and 7.2 ps (`check-clock-trees`) |
+| Port register arrival | within 5% of the period or 30 ps of the mean | 31.2 ps at SS, 30.5 ps at FF in func (limit 53.3 ps) | 31.5 ps at SS, 30.7 ps at FF in func |
+| Hold buffers on macro inputs | recorded | 61 of 574 after the clock trees (`reports/4_cts_macro_hold.txt`) | no change |
+| Static IR drop per rail | 2% | 1.162% on VDD, 1.374% on VSS (estimate: abstract macros) | 1.161% on VDD, 1.374% on VSS (estimate) |
+| Power, workload | recorded | 169.0 mW at TT, 146.9 mW of it in the macros (estimate) | 169.1 mW (estimate) |
 | DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 |
 | LVS (connectivity traced from the GDS) | clean | clean | clean |
 | Appends a cycle, sustained workload | at least 1.8, or 0.9 at width 2 | 3.485 (bench run `workload`) | 3.485 on the patched RTL |
 | Lines a cycle, sustained workload | at least 0.45, or 0.225 at width 2 | 0.836 (bench run `workload`) | 0.836 on the patched RTL |
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL |
-| ECO added cells | under 1,000 |  | 493 (441 from the netlist patch, 52 from its repairs), 35 removed, 0 moved by sign-off's frozen check |
-| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS sakai_pbm: 28 passed` | `SIGNOFF FAIL sakai_pbm_eco: 28 passed; failed: electrical` |
-| Release bars (`signoff run --release`) | pass | not run (the ECO database failed) | not run |
-| `make signoff` wall time |  | 1 h 43 min 7 s for the frozen part (22:32:31 to 00:15:38) | the ECO stage from 00:15:38 to 01:29:37, its checks and sign-off to about 01:48, then the views |
+| ECO added cells | under 1,000 |  | 505 (486 from the netlist patch, 19 from its repairs and load split), 106 removed, 0 moved by sign-off's frozen check |
+| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS sakai_pbm: 28 passed` | `SIGNOFF FAIL sakai_pbm_eco: 28 passed; failed: electrical` in `make signoff`, only on the two pending rows that the run's checkout still held (no pin over; sign-off asked for the rows' removal); `SIGNOFF PASS sakai_pbm_eco: 30 passed` in `make release` once commit dd51a7d had removed the rows |
+| Release bars (`signoff run --release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` (`make release`, commit dd51a7d) | `SIGNOFF PASS sakai_pbm_eco: 30 passed` (`make release`, commit dd51a7d) |
+| `make signoff` wall time |  | 1 h 54 min 9 s for the frozen part (09:27:46 to 11:21:55) | the ECO stage from 11:22 to 12:11:57, its checks and sign-off to 12:32:29, then the views |
 
 ## Status
 
-**Release 1.3** (tag `v1.3`, run 39, `runs/39_clean_signoff.rst`) is
-the last signed-off release. The current commit's RTL adds two mends to
-it (the first two rows of the table below), and is not signed off.
+Run 43 (`runs/43_clean_signoff.rst`), one `make signoff` of commit
+d256327 from an empty `build/`, lays out both mends of the table below
+together with release 1.3's, and signs off both databases. The frozen
+database gave SIGNOFF PASS (28 checks) with every project check passing.
+The write-queue ECO database met every limit, the slew limit included
+(worst 274.2 ps against 320 ps at SS), but the sign-off run of `make
+signoff` ended on the two rows that the run's checkout still held in
+`signoff/pending` for run 41's slew miss:
 
-The last finished layout is run 41 (`runs/41_clean_signoff.rst`), one
-`make signoff` of commit a3be04e, which has the pair hold but not the
-formation mend. The table above gives its figures. Its frozen database
-signed off with every project check passing, but its write-queue ECO
-database failed on one pin's slew (327.2 ps against 320 ps at SS on
-`eco_wq_093354/B`, driven by a signed-off tag register over 49 um).
-Commit e4f638c gives such loads a buffer of their own beside their
-driver in the ECO's repair.
+    fail pending/slew/func/SS: nothing fails under the pending row sakai_pbm_eco:electrical:slew/func/SS: remove the row
+    SIGNOFF FAIL sakai_pbm_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-Run 42 (`runs/42_clean_signoff.rst`), one `make signoff` of commit
-e4f638c, which has both mends, signed off the frozen database (SIGNOFF
-PASS, 28 checks, setup +16.4 ps at SS, hold +0.3 ps at FF), but two of
-the project's checks failed on it:
+Commit dd51a7d removes the rows, and `make release` then ran both
+sign-off configurations on run 43's databases with the release bars:
 
-    FAIL clock trees: clk skew 80.5 ps at SS, over 60 ps
-    FAIL clock trees: clk skew 67.9 ps at FF, over 60 ps
-    SCAN SHIFT FAIL: no model of ICGx1_ASAP7_75t_SL
+    SIGNOFF PASS sakai_pbm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sakai_pbm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The late registers were gated tag branches whose ICGx1 gates drove root
-wires routed at nearly three times their estimated capacitance, and the
-swap session had placed SLVT clock gates that the scan-shift script had
-no model for. Commit d256327 swaps every clock gate to ICGx3 ahead of the
-clock trees and gives the script a model for each gate master. Run 42
-was stopped in its write-queue ECO's detailed route, after the ECO's
-placement and global route had split 15 slow boundary nets and left no
-slew or capacitance violator on the global route's estimate. The ECO's
-slew fix has therefore not yet been read on a routed database, and the
-items of `signoff/pending` stay open.
+**Release 1.4** (tag `v1.4`) is this layout, and the release to use.
+Its design files equal those of commit d256327, and release 1.3 (tag
+`v1.3`, run 39) is the one before it, without the pair hold and the
+formation mend.
 
 | Fault | Release | Mend | Runs |
 |---|---|---|---|
@@ -110,21 +99,20 @@ Each fault is shown by a run of the directed testbench that fails on the
 RTL before its mend and passes now. Release 1.3 holds the two mends of
 release 1.2's faults.
 
-Run 40 (`runs/40_clean_signoff.rst`), the first `make signoff` of the
-pair hold, failed on static IR drop (2.02% on `VDD`), setup at SS
-(-45.2 ps) and slew at FF (339.6 ps). Commit c21f645 cuts the rows one
-row further from the macros' top and bottom edges, so that every rail
-that holds cells meets a strap, gives loads whose slew the wire sets a
-buffer of their own, and keeps long nets whole in the timing ECO's first
-hold round, so that hold cells go beside their endpoints (block
-specification, sections 12 and 13). Commit a3be04e mends that round's
-net lookup and repairs what only a long net can take in a second round.
-Run 41 then read 1.080% on `VDD`, +3.5 ps of setup at SS and no slew
-over the limit on the frozen database. Run 38 (`runs/38_clean_signoff.rst`)
-failed on a crossing that the sign-off configurations did not list and
-on `clk` skew, and commits 4d7973a, b2d9694 and 70efe3a mended those.
+Run 42 (`runs/42_clean_signoff.rst`), the first `make signoff` of the
+formation mend, signed off its frozen database, but `check-clock-trees`
+failed (`clk` skew 80.5 ps at SS and 67.9 ps at FF) and so did
+`scan-shift` (no model of an SLVT clock gate). Gated branches behind the
+kit's ICGx1 arrived late once their root wires were routed, and commit
+d256327 swaps every clock gate to ICGx3 ahead of the clock trees (block
+specification, section 8), which run 43 confirmed. Run 41
+(`runs/41_clean_signoff.rst`) had failed the ECO database on one pin's
+slew (327.2 ps at SS), a new load 49 um from the signed-off register that
+drove it. Commit e4f638c gives the new loads of such a net a buffer beside
+their driver, and in run 43 that took 15 nets. Runs 40 and 38 are
+described in their records.
 
-Passed in run 41 on the frozen database: `check-targets` (12 of 12),
+Passed in run 43 on the frozen database: `check-targets` (12 of 12),
 `check-clock-trees` (12 of 12), `scan-shift` (15,474 flops in 8 chains)
 and `four-state`, and on the ECO database `check-clock-trees` and
 `scan-shift`. Both sign-off runs passed the main bench's twelve runs,
@@ -132,23 +120,19 @@ and the coverage and mutants checks, which count the directed bench's
 nine runs too. The mutants check caught 28 of 30 mutants overall and
 19 of 20 in control logic on both configurations. The directed bench
 itself (`make bench-directed`) runs in `make test`, and passed in the CI
-rehearsal of commit a3be04e.
+rehearsal of commit d1a241e.
 
 Open:
 
-- The write-queue ECO's slew limit has not been read since the load
-  split of commit e4f638c: run 41's ECO database missed it on one pin
-  (327.2 ps at SS), and run 42 was stopped before its ECO's detailed
-  route. The split buffers every new load of a signed-off net whose
+- `clk` skew stands at 54.3 and 55.4 ps on run 43's frozen database and
+  54.5 and 55.6 ps on its ECO database, against the plan's 60 ps. The
+  gate swap was judged on one placement, and the leaf balance and the
+  leaf swaps judge the arrivals at SS only.
+- Hold at FF is +8.8 ps on run 43's frozen database and +9.0 ps on its
+  ECO database. Run 42's frozen database read +0.3 ps there.
+- The ECO's load split buffers every new load of a signed-off net whose
   driver or new loads read over 256 ps, a threshold set from run 41's
   figures alone.
-- `clk` skew: run 42's frozen database missed the plan's 60 ps at both
-  corners (80.5 ps at SS, 67.9 ps at FF), and run 41's stood at 59.4 ps
-  at FF. The gate swap of commit d256327 was judged on run 42's
-  placement up to the global route's estimate only. The leaf balance
-  and the leaf swaps judge the arrivals at SS only.
-- Hold at FF on run 42's frozen database is +0.3 ps, on a scan hop of
-  the tracker. Setup at SS on run 41's databases was +3.5 and +2.0 ps.
 - The timing ECO's wire split and its long-net hold round were set from
   run 40's database alone: the split takes loads over 304 ps whose slew
   comes more than half from the wire, and the round keeps nets whose
@@ -196,13 +180,13 @@ Open:
 - The tags `v1.0`, `v1.0.1`, `v1.1` and `v1.2` were not built again
   after these changes. Their commits are unchanged.
 
-Every ECO script of the flow ran in run 41: the timing ECO's leaf
-balance, wire split, repair, route and swaps, and the write-queue ECO's
-patch, placement, repair, route and swaps. The timing ECO's resize of
-delay cells on failing paths and the write-queue ECO's swap session
-changed no cell in run 41. The swap session swapped 34 cells in run 38,
-and the resize was written for the delay cell of run 17's database, so
-neither is taken as unneeded.
+Every ECO script of the flow ran in run 43: the timing ECO's leaf
+balance (311 buffers), wire split, repair, route and swaps (24 clock
+tree cells), and the write-queue ECO's patch, placement, repair with its
+load split (15 nets), route and swaps (3 clock tree cells). The timing
+ECO's wire split took no net in run 43 and one in run 41, and the
+write-queue ECO's swap session changed no data-path cell in runs 41 to
+43 but swapped 34 cells in run 38, so neither is taken as unneeded.
 
 ### Scan chains along the clock trees
 
@@ -266,8 +250,8 @@ The RTL was frozen at commit 950c2e7, and later RTL changes need a reason
 from a report, a review or a failing test. Since then it has changed only
 for the four mends of commits 7681800 and 9a35ff0, the two of commit
 1fd9c4a, the last-slot reserve register of commit b5a2d63, which took a
-decode off the largest-entry search's path, and the pair hold of commit
-44fd9ef. The main
+decode off the largest-entry search's path, the pair hold of commit
+44fd9ef and the formation mend of commit e4f638c. The main
 bench of twelve runs and the directed bench of nine pass, and so do the
 sign-off tool's coverage and mutants checks. The mutants check catches
 28 of 30 mutants over all modules and 19 of 20 in control logic, and the
@@ -290,8 +274,8 @@ On the patched copy the bench, coverage and mutants checks of
 `write_queue` run. The mutants check catches 28 of 30 overall and 19 of 20
 in control logic, with the same three survivors as the frozen design,
 after a phase that holds a free behind each of the 16 queue slots in turn
-caught a slot compare stuck at 0. On run 41's database its netlist patch
-adds 441 cells and removes 35 (run 39's: 515 and 104). `make eco-except` writes the removed
+caught a slot compare stuck at 0. On run 43's database its netlist patch
+adds 486 cells (run 41's: 441, run 39's: 515). `make eco-except` writes the removed
 cells as exceptions to the frozen placement into the build
 (`build/flow_eco/sakai_pbm/sakai_pbm_eco_removed.toml`), from the patch
 report of the database at hand, ahead of the ECO's sign-off, which
@@ -315,7 +299,9 @@ run 38 it added 695 cells and routed with 0 violations, and its
 sign-off failed only on the unlisted crossing (Status, above). In run 39
 it added 644 cells, moved none, routed with 0 violations and signed off. In run 41 it
 added 493 cells, moved none and routed with 0 violations, and its
-sign-off failed on one pin's slew (Status, above).
+sign-off failed on one pin's slew. In run 43 it added 505 cells, 15 of
+them buffers of the load split, moved none and routed with 0 violations,
+and it met every limit (Status, above).
 
 The synthesized netlist has about 66,000 cells against the plan's estimate
 of 48,000, with `APPENDS_PER_CYCLE` at 4. The expander synthesized alone
