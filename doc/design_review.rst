@@ -331,3 +331,16 @@ fails a run, and each is kept open here.
   hold equal values, and the run tells a lost write only from the reads
   of COMMIT[1]. Resets outside those ranges, and other ``clk`` phases
   than the run's history gives, are not tried.
+- The run ``errors_at_core_reset`` has the link take a primitive with an
+  empty box, and then a word with an unknown command, at the last ``clk``
+  edge before ``rst_n`` falls, at one phase (0.37 of a period after that
+  edge) and from an idle block, and reads ERRORS after each reset. It
+  judges the resets of the expander's two error flags only. By reading
+  the RTL, the tracker's ``err_tile`` and the line path's ``err_bresp``
+  are one-cycle flags of the same form, so a lost reset of either would
+  show only for a dropped tile-complete or a non-zero B response in the
+  cycle before a core reset, and no run makes one. No planted fault has
+  tried them.
+- No run answers a write with a non-zero B response: the main, directed
+  and four-state testbenches all tie ``m_axi_bresp`` to OKAY, so no run
+  sets ERRORS[3].

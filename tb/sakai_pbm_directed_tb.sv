@@ -31,6 +31,7 @@ module sakai_pbm_directed_tb;
   localparam logic [11:0] REG_USAGE        = 12'h024;
 
   localparam logic [31:0] CTRL_ENABLE = 32'h1;
+  localparam logic [31:0] CTRL_CLEAR  = 32'h2;
 
   localparam logic [5:0] CMD_EOP = 6'h01;
 
@@ -3043,6 +3044,112 @@ module sakai_pbm_directed_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: error words taken just before a core reset
+  // ------------------------------------------------------------------
+
+  // Handshakes on the tiler link, counted at each clk edge from the values
+  // that the edge samples
+  longint tiler_takes = 0;
+
+  always @(posedge clk) begin
+    if (tiler_valid === 1'b1 && tiler_ready === 1'b1) tiler_takes <= tiler_takes + 1;
+  end
+
+  // The word is offered until the link takes it, and rst_n falls 0.37 of a
+  // period after the edge that takes it. The expander's error flag rises
+  // at the next edge, the one that raises the core's reset, so the flag
+  // holds the word's error when the reset first acts on it.
+  task automatic reset_after_take(input logic [63:0] word, input string where);
+    longint takes_before;
+    int     waited;
+    takes_before = tiler_takes;
+    tiler_data_drive  = word;
+    tiler_valid_drive = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(clk_period * 0.37);
+      waited++;
+    end while (tiler_takes == takes_before && waited < 2000);
+    tiler_valid_drive = 1'b0;
+    if (tiler_takes != takes_before + 1) begin
+      fail($sformatf("%s: %0d handshakes in %0d cycles, one expected", where, tiler_takes - takes_before, waited));
+      return;
+    end
+    rst_n = 1'b0;
+    drop_core_state();
+    #(clk_period * 0.05);
+    check_core_outputs_idle($sformatf("%s, just after rst_n is asserted", where));
+    repeat (8) @(posedge clk);
+    release_core_reset();
+  endtask
+
+  // errors_at_core_reset: the error bits stay set until a commit with
+  // CTRL[1] set or a core reset (interface specification, section 4). A
+  // primitive with an empty box and a word with an unknown command are
+  // each sent once with no reset, where its error bit must be read, and
+  // once as the last word taken before a core reset, after which ERRORS
+  // must read 0 and STATUS[1] 1.
+  task automatic errors_at_core_reset();
+    logic [63:0] words [$];
+    logic [63:0] error_word [2];
+    int          error_bit  [2];
+    string       error_name [2];
+    snapshot_t   now;
+    int          taken;
+    int          waited;
+    longint      start;
+    string       where;
+
+    start = cycle;
+    extend_watchdog(40000);
+    error_word[0] = primitive_word(40, 20, 8, 12, 32'h0600_0000);
+    error_bit[0]  = 1;
+    error_name[0] = "a primitive with an empty box";
+    error_word[1] = {6'd2, 58'd0};
+    error_bit[1]  = 0;
+    error_name[1] = "a word with an unknown command";
+
+    for (int i = 0; i < 2; i++) begin
+      // With no reset, the word sets its bit
+      where = $sformatf("errors_at_core_reset, %s with no reset", error_name[i]);
+      words.delete();
+      words.push_back(error_word[i]);
+      directed_send(words, 2000, taken);
+      if (taken != 1) fail($sformatf("%s: word not taken", where));
+      wait_cycles(20);
+      check_errors(32'h1 << error_bit[i], where);
+      commit(CTRL_ENABLE | CTRL_CLEAR);
+      commit(CTRL_ENABLE);
+      check_errors(0, $sformatf("%s, after the clear", where));
+
+      // Taken at the edge before rst_n falls
+      where = $sformatf("errors_at_core_reset, %s taken just before a core reset", error_name[i]);
+      reset_after_take(error_word[i], where);
+      wait_cycles(1500);
+      snapshot(now);
+      if (now.status[2:0] != 3'b011 || now.errors != 0)
+        fail($sformatf("%s: STATUS %h and ERRORS %h after the reset, 011 in STATUS[2:0] and no error expected",
+                       where, now.status, now.errors));
+
+      // Enabled again
+      commit(CTRL_ENABLE);
+      waited = 0;
+      while (tiler_ready !== 1'b1 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      snapshot(now);
+      if (now.status[2:0] != 3'b101 || now.errors != 0)
+        fail($sformatf("%s: STATUS %h and ERRORS %h after the commit that follows the reset",
+                       where, now.status, now.errors));
+    end
+    check_pool_returned("after errors_at_core_reset");
+    $display("errors_at_core_reset: two error words, each with no reset and then taken 0.37 of a period before rst_n falls, %0d cycles",
+             cycle - start);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -3062,6 +3169,7 @@ module sakai_pbm_directed_tb;
       "end_of_pass_in_link":             end_of_pass_in_link();
       "snapshot_cut_by_reset":           snapshot_cut_by_reset();
       "snapshot_reset_rewrite":          snapshot_reset_rewrite();
+      "errors_at_core_reset":            errors_at_core_reset();
       default:                           fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -116,11 +116,29 @@ Passed in run 43 on the frozen database: `check-targets` (12 of 12),
 `check-clock-trees` (12 of 12), `scan-shift` (15,474 flops in 8 chains)
 and `four-state`, and on the ECO database `check-clock-trees` and
 `scan-shift`. Both sign-off runs passed the main bench's twelve runs,
-and the coverage and mutants checks, which count the directed bench's
-nine runs too. The mutants check caught 28 of 30 mutants overall and
+and the coverage and mutants checks, which counted eight of the directed
+bench's nine runs too (all but `descriptors_out_ended_banks_pairs`,
+which neither sign-off configuration lists). The mutants check caught 28 of 30 mutants overall and
 19 of 20 in control logic on both configurations. The directed bench
 itself (`make bench-directed`) runs in `make test`, and passed in the CI
 rehearsal of commit d1a241e.
+
+Two planted faults, each removing the reset of one of the expander's
+error flags (`err_box` or `err_command`), passed every test of release
+1.4. The flag then keeps its value through a core reset, and a primitive
+with an empty box, or a word with an unknown command, taken at the last
+`clk` edge before `rst_n` falls shows in ERRORS after the reset, where
+the error bits are cleared by a core reset (interface specification,
+section 4). The directed run `errors_at_core_reset` sends each such word
+once with no reset, where its bit must read 1, and once so that the link
+takes it 0.37 of a period before `rst_n` falls, after which ERRORS must
+read 0. It passes on the RTL of release 1.4, which is unchanged, and
+`make bench-directed-fault` plants each fault
+(`tests/faults/expander_box_error_reset.patch`,
+`tests/faults/expander_command_error_reset.patch`) in a copy of the RTL
+and passes only if the run fails there: it read ERRORS 0x2 and 0x1 after
+the reset. Both sign-off configurations list the run in their extra
+bench. Neither `make signoff` nor `make release` has been run since.
 
 Open:
 
@@ -142,13 +160,18 @@ Open:
 - Sign-off's `lock` check holds the main testbench equal to a fixed
   copy, so the runs of the mends stand in a second testbench,
   `tb/sakai_pbm_directed_tb.sv`. `make test` runs it (`make
-  bench-directed`), and both sign-off configurations list it as an extra
-  bench, so the coverage and mutants checks count its runs, but a
-  release run does not.
+  bench-directed`), and both sign-off configurations list nine of its ten
+  runs (all but `descriptors_out_ended_banks_pairs`) as an extra bench,
+  so the coverage and mutants checks count them, but a release run does
+  not.
 - A snapshot that completes within three `apb_pclk` cycles and one `clk`
   cycle of a core reset's assertion may hold the capture from before the
   reset (interface specification, section 6). The window is set by the
   synchronizers.
+- No run sets ERRORS[3], as every testbench answers writes OKAY, and no
+  run makes a dropped tile-complete or a non-zero B response in the
+  cycle before a core reset, so lost resets of `err_tile` and
+  `err_bresp` are not judged (design review, section 3).
 - Weaknesses of the directed runs and cases argued from the RTL are
   listed in the design review, section 3. `descriptors_out_table_empty`
   reaches the stall only for the renderer delays of its seed,
@@ -252,7 +275,7 @@ for the four mends of commits 7681800 and 9a35ff0, the two of commit
 1fd9c4a, the last-slot reserve register of commit b5a2d63, which took a
 decode off the largest-entry search's path, the pair hold of commit
 44fd9ef and the formation mend of commit e4f638c. The main
-bench of twelve runs and the directed bench of nine pass, and so do the
+bench of twelve runs and the directed bench of ten pass, and so do the
 sign-off tool's coverage and mutants checks. The mutants check catches
 28 of 30 mutants over all modules and 19 of 20 in control logic, and the
 main bench alone, which is what a release run counts, 27 of 30 and 19 of
@@ -328,7 +351,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | Builds the Verilator bench and runs its twelve runs |
-| `make bench-directed` | Builds the directed Verilator bench and runs its nine runs |
+| `make bench-directed` | Builds the directed Verilator bench and runs its ten runs |
+| `make bench-directed-fault` | Builds the directed bench on copies of the RTL with one error flag's reset removed (`tests/faults/expander_*_reset.patch`) and passes only if `errors_at_core_reset` fails on each |
 | `make four-state` | Icarus run: no control output unknown after either reset |
 | `make model-test` | Checks the reference model against hand-worked facts |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
