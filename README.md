@@ -118,27 +118,37 @@ and `four-state`, and on the ECO database `check-clock-trees` and
 `scan-shift`. Both sign-off runs passed the main bench's twelve runs,
 and the coverage and mutants checks, which counted eight of the directed
 bench's nine runs too (all but `descriptors_out_ended_banks_pairs`,
-which neither sign-off configuration lists). The mutants check caught 28 of 30 mutants overall and
-19 of 20 in control logic on both configurations. The directed bench
+which neither sign-off configuration lists). The mutants check caught
+28 of 30 mutants overall and 19 of 20 in control logic on both
+configurations. The directed bench
 itself (`make bench-directed`) runs in `make test`, and passed in the CI
 rehearsal of commit d1a241e.
 
-Two planted faults, each removing the reset of one of the expander's
-error flags (`err_box` or `err_command`), passed every test of release
-1.4. The flag then keeps its value through a core reset, and a primitive
-with an empty box, or a word with an unknown command, taken at the last
-`clk` edge before `rst_n` falls shows in ERRORS after the reset, where
-the error bits are cleared by a core reset (interface specification,
-section 4). The directed run `errors_at_core_reset` sends each such word
-once with no reset, where its bit must read 1, and once so that the link
-takes it 0.37 of a period before `rst_n` falls, after which ERRORS must
-read 0. It passes on the RTL of release 1.4, which is unchanged, and
-`make bench-directed-fault` plants each fault
+A fault that removes the reset of the expander's error flag `err_box`
+(RTL line `err_box <= 1'b0;` in `rtl/pbm_expander.sv`) passes every run
+of release 1.4's benches, and so does one that removes the reset of
+`err_command`, which has the same form: on a copy of the RTL with either
+fault, the main bench's twelve runs and the directed bench's nine runs
+of release 1.4 all passed (run by hand on the copies that `make
+bench-directed-fault` builds at commit 3a2a62c). The flag then keeps
+its value through a core reset, and a primitive with an empty box, or a
+word with an unknown command, taken at the last `clk` edge before
+`rst_n` falls shows in ERRORS after the reset, where a core reset clears
+the error bits (interface specification, section 4). The directed run
+`errors_at_core_reset` sends each such word once with no reset, where
+its bit must read 1, and once so that the link takes it 0.37 of a period
+before `rst_n` falls, after which ERRORS must read 0. It passes on the
+RTL of release 1.4, which is unchanged, and on the write-queue ECO's
+patched copy of it (`make eco-source`, with the bench built by hand).
+`make bench-directed-fault` plants each lost reset
 (`tests/faults/expander_box_error_reset.patch`,
 `tests/faults/expander_command_error_reset.patch`) in a copy of the RTL
-and passes only if the run fails there: it read ERRORS 0x2 and 0x1 after
-the reset. Both sign-off configurations list the run in their extra
-bench. Neither `make signoff` nor `make release` has been run since.
+and passes only if the run fails there; the run read ERRORS 0x2 and 0x1
+after the reset. Both sign-off configurations list the run in their
+extra bench. The CI rehearsal of commit 3a2a62c, in a fresh clone with
+an empty environment, passed in 23 min 24 s beside these builds, with
+`errors_at_core_reset` among the directed bench's ten passing runs.
+Neither `make signoff` nor `make release` has been run since.
 
 Open:
 
