@@ -340,7 +340,10 @@ fails a run, and each is kept open here.
   are one-cycle flags of the same form, so a lost reset of either would
   show only for a dropped tile-complete or a non-zero B response in the
   cycle before a core reset, and no run makes one. No planted fault has
-  tried them.
+  tried them. At power-up, by the same reading, a flag without its reset
+  would carry an unknown value into ERRORS after the first reset; the
+  four-state bench reads no register and the Verilator benches start
+  from zeros, so no run shows that form of the fault.
 - No run answers a write with a non-zero B response: the main, directed
   and four-state testbenches all tie ``m_axi_bresp`` to OKAY, so no run
   sets ERRORS[3].
