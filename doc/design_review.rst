@@ -29,22 +29,26 @@ title and section.
 |     | chunks doubling from 2 KB, two chunks a  |          | overflow watermark. Bins are ranked by   | y``, ``descriptors_out_parke |
 |     | bin use all 1,024 descriptors with 3 MB  |          | the memory they hold, which grows with   | d_on_empty``, ``descriptors_ |
 |     | of the pool in use. The next chunk       |          | the descriptors they hold. The growth    | out_next_pass_slots``, ``des |
-|     | switch stalls its bank and holds the     |          | steps (2, 8, 32 and 64 KB) are derived   | criptors_out_slots_held``    |
-|     | tiler link, so end of pass never         |          | from the 32 KB average chunk that the    | and ``descriptors_out_ended_ |
-|     | arrives, no partial render is asked for, |          | pool needs. When a parked append waits   | banks_pairs`` (directed      |
-|     | and nothing is freed.                    |          | with no eligible table bin and no        | testbench),                  |
-|     |                                          |          | partial render of the current pass in    | ``descriptor_load``          |
-|     |                                          |          | flight, the bins of the banks still in   |                              |
+|     | switch stalls its bank and holds the     |          | steps (2, 8, 32 and 64 KB) are derived   | criptors_out_slots_held``,   |
+|     | tiler link, so end of pass never         |          | from the 32 KB average chunk that the    | ``descriptors_out_ended_bank |
+|     | arrives, no partial render is asked for, |          | pool needs. When a parked append waits   | s_pairs`` and ``descriptors_ |
+|     | and nothing is freed.                    |          | with no eligible table bin and no        | out_parked_refill``          |
+|     |                                          |          | partial render of the current pass in    | (directed testbench),        |
+|     |                                          |          | flight, the bins of the banks still in   | ``descriptor_load``          |
 |     |                                          |          | that pass are flushed in turn, so the    |                              |
 |     |                                          |          | OPEN lists outside the table free their  |                              |
 |     |                                          |          | descriptors. Partial renders of a later  |                              |
 |     |                                          |          | pass never take the last free slot       |                              |
-|     |                                          |          | (section 6.8), and while a parked append |                              |
-|     |                                          |          | of the current pass waits, the banks     |                              |
-|     |                                          |          | whose sweep has ended are offered no     |                              |
-|     |                                          |          | pair, and a free descriptor is joined    |                              |
-|     |                                          |          | only into a pair of a class that a bank  |                              |
-|     |                                          |          | of the current pass wants (section 6.7). |                              |
+|     |                                          |          | (section 6.8). While a parked append of  |                              |
+|     |                                          |          | the current pass waits, the banks whose  |                              |
+|     |                                          |          | sweep has ended are offered no pair, and |                              |
+|     |                                          |          | a free descriptor is joined only into a  |                              |
+|     |                                          |          | pair that a bank of the current pass can |                              |
+|     |                                          |          | take. A class that a bank has just been  |                              |
+|     |                                          |          | given counts as wanted again only once   |                              |
+|     |                                          |          | the bank's own want shows it, and during |                              |
+|     |                                          |          | the hold list-start pairs are formed one |                              |
+|     |                                          |          | at a time (section 6.7).                 |                              |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------------+
 | R2  | The tiler outruns the renderer until the | High     | An append that cannot get a chunk is     | ``slow_renderer``, and       |
 |     | pool is empty, and every bank stalls at  |          | parked, and flushes and head fetches     | ``watermark`` (phase         |

@@ -263,9 +263,8 @@ belongs to an OPEN list that the largest-bin table does not hold. The
 controller then flushes bins in turn until the append can take a pair
 (section 6.8). Partial renders of the next pass, which wait for the notice
 of the current one, do not hold this up. The descriptors that the flushes
-free are joined only into pairs of classes that the banks still in the
-current pass want, and those pairs are offered only to those banks
-(section 6.7).
+free are joined only into pairs that the banks still in the current pass
+can take, and those pairs are offered only to those banks (section 6.7).
 
 5.6 List start offset
 ---------------------
@@ -473,19 +472,29 @@ up to one a cycle and the start of a pass does not stall the banks.
 While a bank of the current pass holds a parked append, the banks whose
 sweep of that pass has ended are held. They are offered no pair of any
 class, because their lists free nothing before the notice, which waits for
-the parked bank. During the hold a free descriptor is joined only with a
-chunk of a class that a bank without the hold wants, and only such a class
-holds list-start formation back. A pair of any other class would keep its
-descriptor from the parked append until the notice. The overflow
+the parked bank. During the hold a free descriptor is joined only into a
+pair that a bank without the hold can take, because any other pair would
+keep its descriptor from the parked append until the notice. The overflow
 controller gives the tracker the hold for each bank from a flop, two
-cycles after the bank reports the park. A link
-reads the previous descriptor for its head unit and writes the new one. A
-close sets the closed flag and the mask and returns the handle to the bank.
-A tile-complete that brings a mask to zero starts a walk from the last
-descriptor back to the first, which frees each chunk to the allocator and
-returns each descriptor to the free list with its generation incremented.
-After reset the tracker writes all 256 rows invalid with generation 0 (256
-cycles).
+cycles after the bank reports the park.
+
+A bank wants a class while its pool of that class has room for a pair,
+and the tracker sees the want two cycles after the pool changes. A class
+therefore counts as wanted by a bank only while no pair of that class is
+being offered to the bank and none was handed to it in the previous
+cycle. The same rule serves the offer and, during the hold, the choice of
+the class that a free descriptor joins, and only a wanted class then
+holds list-start formation back. A want shows room for one pair, so
+during the hold list-start pairs are formed one at a time, and only while
+none is waiting in the tracker.
+
+A link reads the previous descriptor for its head unit and writes the new
+one. A close sets the closed flag and the mask and returns the handle to
+the bank. A tile-complete that brings a mask to zero starts a walk from the
+last descriptor back to the first, which frees each chunk to the allocator
+and returns each descriptor to the free list with its generation
+incremented. After reset the tracker writes all 256 rows invalid with
+generation 0 (256 cycles).
 
 6.8 Overflow controller
 -----------------------
@@ -518,9 +527,9 @@ ended, whose lists can free nothing before the notice, and bins that
 already have a partial render in flight. A bin that is not OPEN refuses
 and is passed. An OPEN bin is flushed and rendered as usual, and the scan
 resumes after its list has been freed if the append is still parked.
-The descriptors that such flushes free are joined into pairs of the
-classes that the banks of the current pass want, and those pairs go to
-those banks only (section 6.7). A refusal therefore stalls the controller only while
+The descriptors that such flushes free are joined only into pairs that
+the banks of the current pass can take, and those pairs go to those banks
+only (section 6.7). A refusal therefore stalls the controller only while
 no OPEN bin of the current pass holds memory.
 
 Flushes are tagged with their pass by counting sweeps. Each bank keeps a

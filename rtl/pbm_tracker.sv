@@ -330,7 +330,7 @@ module pbm_tracker
   // reduces to a waiting chunk of a class whose pair slot is empty.
   assign slot_wait   = (~slot_valid & chunk_valid[CLASSES-1:1] & class_open[CLASSES-1:1]) != '0;
   assign form_ready  = list_found && buffer_count != '0 && start_count != 4'(STARTS) && !slot_wait
-                       && class_open[0];
+                       && class_open[0] && (pair_hold == '0 || start_count == '0);
   assign form_urgent = form_ready && start_count < 4'(STARTS / 2);
 
   assign want_walk  = walk_active && free_open;
@@ -754,10 +754,15 @@ module pbm_tracker
   assign chunk_ready[0] = init_done && buffer_count < 3'(BUFFER);
   assign chunk_ready[3:1] = slot_fill;
 
+  // A want shows room for one pair only, so during the pair hold one
+  // list start is formed at a time, and only with the start queue empty.
   always_comb begin
     form_limit = buffer_count;
     if (4'(STARTS) - start_count < 4'(form_limit)) begin
       form_limit = 3'(4'(STARTS) - start_count);
+    end
+    if (pair_hold != '0 && form_limit > 3'd1) begin
+      form_limit = 3'd1;
     end
     form_take  = '0;
     form_taken = '0;
@@ -866,11 +871,14 @@ module pbm_tracker
   // While a bank holds a parked append of the current pass, a freed
   // descriptor goes only into a pair of a class that a bank without the
   // hold wants, because a pair of any other class would sit unoffered
-  // until the notice, which waits for the parked bank.
+  // until the notice, which waits for the parked bank. The wants lag the
+  // banks' pools by two cycles, so the pairs being offered and just handed
+  // over are masked here as in the offer.
   always_comb begin
     class_open = {CLASSES{pair_hold == '0}};
     for (int b = 0; b < BANKS; b++) begin
-      class_open = class_open | (want[b*CLASSES +: CLASSES] & ~{CLASSES{pair_hold[b]}});
+      class_open = class_open | (want[b*CLASSES +: CLASSES] & ~offered[b*CLASSES +: CLASSES]
+                                 & ~{CLASSES{pair_hold[b]}});
     end
   end
 
