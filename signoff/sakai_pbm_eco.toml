@@ -123,4 +123,5 @@ files    = ["tb/sakai_pbm_directed_tb.sv"]
 plusargs = ["+test=descriptors_out_table_empty", "+test=third_sweep_ahead", "+test=end_of_pass_in_link",
             "+test=snapshot_cut_by_reset", "+test=descriptors_out_parked_on_empty",
             "+test=descriptors_out_next_pass_slots", "+test=snapshot_reset_rewrite",
-            "+test=descriptors_out_slots_held", "+test=errors_at_core_reset"]
+            "+test=descriptors_out_slots_held", "+test=errors_at_core_reset",
+            "+test=descriptors_out_parked_refill"]

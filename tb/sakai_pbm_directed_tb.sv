@@ -2370,6 +2370,285 @@ module sakai_pbm_directed_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Phase: a parked bank refilled from its own flushes
+  // ------------------------------------------------------------------
+
+  localparam int REFILL_TWO_ROUNDS   = 256;
+  localparam int REFILL_THREE_ROUNDS = 1024;
+  localparam int REFILL_FOUR_ROUNDS  = 4096;
+  localparam int REFILL_FREE_MOST    = 17;
+  localparam int REFILL_LAST_COLUMN  = 27;
+  localparam int REFILL_LAST_ROW     = 9;
+  localparam int REFILL_STALL        = 8000;
+  localparam int REFILL_SWEEP_WAIT   = 20000;
+
+  // Bins of bank 2
+  localparam int REFILL_HELD_BIN     = 1 * 32 + 0;
+  localparam int REFILL_GROWN_BIN    = 1 * 32 + 2;
+  localparam int REFILL_SINGLE_BIN   = 1 * 32 + 4;
+
+  // Bank 3's list starts take every free descriptor, the tracker's eight
+  // list-start pairs and one of bank 3's own two, so bank 3 does not park.
+  localparam int REFILL_START_PAIRS  = 9;
+
+  // As in descriptors_out_ended_banks_pairs, (0, 1) is fetched 15,000
+  // cycles after the last write and the wait for notice 1 stays below the
+  // stall watchdog, so that a hang ends on this run's own message.
+  localparam int REFILL_LATE_FETCH   = 15000;
+  localparam int REFILL_NOTICE_WAIT  = 15000;
+
+  // Pass-1 lists of banks 0 and 1 that switch chunk class with no
+  // descriptor free, as bin x, bin y and the class entered. (29, 10) is
+  // untouched, (29, 2) holds a two-chunk list and (8, 12) a three-chunk
+  // list, outside the rows that reach their fourth chunk.
+  localparam int REFILL_SWITCHES [3][3] = '{'{29, 10, 1}, '{29, 2, 2}, '{8, 12, 3}};
+
+  // descriptors_out_parked_refill: bin (0, 1) is left CLOSED after pass 0.
+  // Pass 1 in banks 0, 1 and 3 takes every descriptor, with list starts in
+  // bank 3 and then one chunk switch each into classes 1, 2 and 3 in banks
+  // 0 and 1, so the tracker holds no pair. Bank 2 then grows (2, 1) into
+  // class 3 and opens (4, 1) from its own pools, which leaves it one pair
+  // short in each of classes 1 to 3 and with no list-start pair. Its append
+  // to (0, 1) waits through the end of pass while the other banks sweep.
+  // Once (0, 1) is fetched, bank 2 parks with no descriptor free. The five
+  // descriptors that the flushes of (2, 1) and (4, 1) free must refill its
+  // three pools and form its list-start pair, so that notice 1 follows with
+  // every list of pass 1 as the tiler sent it.
+  task automatic descriptors_out_parked_refill();
+    logic [63:0] words [$];
+    logic [8:0]  bin_list [$];
+    logic [31:0] address;
+    snapshot_t   now;
+    snapshot_t   loaded;
+    snapshot_t   started;
+    snapshot_t   switched;
+    snapshot_t   held;
+    int          taken;
+    int          steps;
+    int          row;
+    int          column;
+    int          rounds;
+    int          bank3_starts;
+    int          switch_bin;
+    int          switch_class;
+    int          switch_append;
+    int          appends;
+    int          first;
+    int          last;
+    int          key;
+    int          held_renders;
+    int          pass1_renders;
+    bit          arrived;
+    longint      start;
+    longint      fetch_cycle;
+    string       where;
+
+    // Renderer and slave as in descriptors_out_ended_banks_pairs
+    start = cycle;
+    extend_watchdog(800000);
+    rng_state        = 32'h6A09_E667;
+    aw_ready_percent = 100;
+    w_ready_percent  = 100;
+    b_delay_min      = 0;
+    b_delay_max      = 7;
+    render_delay_max = 0;
+    directed         = 1;
+    address          = 32'h0A00_0000;
+    where            = "descriptors_out_parked_refill";
+
+    commit(CTRL_ENABLE, 32'h7FFF, 0);
+
+    // Pass 0, (0, 1) left CLOSED
+    words.push_back(end_of_pass_word());
+    directed_send(words, REFILL_STALL, taken);
+    wait_directed_notices(1, REFILL_SWEEP_WAIT, arrived);
+    if (taken != 1 || !arrived) begin
+      fail($sformatf("%s: end-of-pass command of pass 0 %0s, notice 0 %0s", where, taken == 1 ? "taken" : "not taken",
+                     arrived ? "sent" : "not sent"));
+      return;
+    end
+    for (int bin = 0; bin < BINS; bin++) if (bin != REFILL_HELD_BIN) bin_list.push_back(9'(bin));
+    directed_fetch(0, bin_list, 0, where);
+    quiet();
+
+    // Pass 1, two-chunk lists in banks 0, 1 and 3
+    words.delete();
+    for (int round = 0; round < REFILL_TWO_ROUNDS; round++) begin
+      for (int by = 0; by < 16; by += 2) begin
+        words.push_back(bins_primitive(0, REFILL_LAST_COLUMN, by, by, address));
+        address += 64;
+      end
+      for (int bx = 1; bx < 32; bx += 2) begin
+        words.push_back(bins_primitive(bx, bx, 0, REFILL_LAST_ROW, address));
+        address += 64;
+      end
+    end
+    directed_send(words, REFILL_STALL, taken);
+    if (taken != words.size()) begin
+      snapshot(now);
+      fail($sformatf("%s: %0d of %0d words of two-chunk lists taken, then the tiler link held %0d cycles after %0d partial renders, STATUS %h, %0d free descriptors",
+                     where, taken, words.size(), REFILL_STALL, directed_renders, now.status, now.free_descs));
+      return;
+    end
+    quiet();
+    snapshot(now);
+
+    // Later chunks, one row or column at a time
+    steps = 0;
+    while (now.free_descs > REFILL_FREE_MOST && steps < 32) begin
+      row    = steps < 16 ? 2 * (steps % 8) : -1;
+      column = steps < 16 ? -1 : 2 * (steps - 16) + 1;
+      rounds = steps >= 8 && steps < 16 ? REFILL_FOUR_ROUNDS : REFILL_THREE_ROUNDS;
+      words.delete();
+      for (int round = 0; round < rounds; round++) begin
+        if (row >= 0) words.push_back(bins_primitive(0, REFILL_LAST_COLUMN, row, row, address));
+        else words.push_back(bins_primitive(column, column, 0, REFILL_LAST_ROW, address));
+        address += 64;
+      end
+      directed_send(words, REFILL_STALL, taken);
+      if (taken != words.size()) begin
+        snapshot(now);
+        fail($sformatf("%s: %0d of %0d words of %0d more rounds in %0s %0d taken, STATUS %h, %0d free descriptors",
+                       where, taken, words.size(), rounds, row >= 0 ? "row" : "column", row >= 0 ? row : column,
+                       now.status, now.free_descs));
+        return;
+      end
+      steps++;
+      quiet();
+      snapshot(now);
+    end
+    loaded = now;
+    if (loaded.free_descs > REFILL_FREE_MOST || directed_renders != 0) begin
+      fail($sformatf("%s: %0d free descriptors and %0d partial renders after %0d rows and columns of later chunks, at most %0d and none expected",
+                     where, loaded.free_descs, directed_renders, steps, REFILL_FREE_MOST));
+      return;
+    end
+
+    // List starts in bank 3, in bins no word has reached
+    bank3_starts = int'(loaded.free_descs) + REFILL_START_PAIRS;
+    for (int i = 0; i < bank3_starts; i++) begin
+      words.delete();
+      words.push_back(bin_primitive(bank_bin(3, 128 - bank3_starts + i), address));
+      address += 64;
+      directed_send(words, REFILL_STALL, taken);
+      if (taken != 1) begin
+        fail($sformatf("%s: list start %0d of bank 3 not taken", where, i + 1));
+        return;
+      end
+      wait_cycles(50);
+    end
+    wait_writes_done();
+    snapshot(started);
+    if (started.free_descs != 0 || directed_renders != 0) begin
+      fail($sformatf("%s: %0d free descriptors and %0d partial renders after %0d list starts in bank 3, 0 and none expected",
+                     where, started.free_descs, directed_renders, bank3_starts));
+      return;
+    end
+
+    // Chunk switches in banks 0 and 1
+    foreach (REFILL_SWITCHES[i]) begin
+      switch_bin    = bin_of(REFILL_SWITCHES[i][0], REFILL_SWITCHES[i][1]);
+      switch_class  = REFILL_SWITCHES[i][2];
+      switch_append = CLASS_ENTRY_APPENDS[switch_class] - start_offset(9'(switch_bin));
+      key           = pass_key(1, switch_bin);
+      appends       = directed_count.exists(key) ? directed_count[key] : 0;
+      first         = switch_class == 1 ? 0 : CLASS_ENTRY_APPENDS[switch_class - 1] - start_offset(9'(switch_bin));
+      last          = switch_class == 1 ? 0 : switch_append - 1;
+      if (appends < first || appends > last) begin
+        fail($sformatf("%s: bin %0d of bank %0d holds %0d appends of pass 1 ahead of its switch into class %0d, %0d to %0d expected",
+                       where, switch_bin, bin_bank(switch_bin), appends, switch_class, first, last));
+        return;
+      end
+      words.delete();
+      for (int append = appends; append < switch_append; append++) begin
+        words.push_back(bin_primitive(switch_bin, address));
+        address += 64;
+      end
+      directed_send(words, REFILL_STALL, taken);
+      if (taken != words.size()) begin
+        snapshot(now);
+        fail($sformatf("%s: %0d of %0d appends to bin %0d of bank %0d taken on its way into class %0d, STATUS %h, %0d free descriptors",
+                       where, taken, words.size(), switch_bin, bin_bank(switch_bin), switch_class, now.status,
+                       now.free_descs));
+        return;
+      end
+    end
+    wait_writes_done();
+    snapshot(switched);
+    $display("- %s: later chunks in %0d rows and columns left %0d free descriptors, %0d list starts in bank 3 and the switches into classes 1 to 3 left %0d, %0d free units, STATUS %h",
+             where, steps, loaded.free_descs, bank3_starts, switched.free_descs, switched.free_units, switched.status);
+    if (switched.free_descs != 0 || directed_renders != 0) begin
+      fail($sformatf("%s: %0d free descriptors and %0d partial renders after the switches into classes 1 to 3, 0 and none expected",
+                     where, switched.free_descs, directed_renders));
+      return;
+    end
+
+    // Bank 2's appends and the end of pass 1
+    words.delete();
+    for (int append = 0; append < CLASS_ENTRY_APPENDS[3]; append++) begin
+      words.push_back(bin_primitive(REFILL_GROWN_BIN, address));
+      address += 64;
+    end
+    words.push_back(bin_primitive(REFILL_SINGLE_BIN, address));
+    words.push_back(bin_primitive(REFILL_HELD_BIN, address + 64));
+    words.push_back(end_of_pass_word());
+    address += 128;
+    directed_send(words, REFILL_STALL, taken);
+    if (taken != words.size()) begin
+      snapshot(now);
+      fail($sformatf("%s: %0d of %0d words of bank 2 and the end of pass 1 taken, STATUS %h, %0d free descriptors",
+                     where, taken, words.size(), now.status, now.free_descs));
+      return;
+    end
+
+    // Banks 0, 1 and 3 swept, bank 2 held at (0, 1)
+    wait_writes_done();
+    wait_cycles(REFILL_LATE_FETCH);
+    snapshot(held);
+    held_renders = directed_renders;
+    if (held.free_descs != 0 || directed_notices != 1 || held_renders != 0) begin
+      fail($sformatf("%s: %0d free descriptors, %0d notices and %0d partial renders ahead of the fetch of (0, 1), 0, 1 and none expected",
+                     where, held.free_descs, directed_notices, held_renders));
+      return;
+    end
+
+    // Late fetch of (0, 1)
+    bin_list.delete();
+    bin_list.push_back(9'(REFILL_HELD_BIN));
+    directed_fetch(0, bin_list, 0, where);
+    fetch_cycle = cycle;
+
+    // Notice 1
+    wait_directed_notices(2, REFILL_NOTICE_WAIT, arrived);
+    if (!arrived) begin
+      snapshot(now);
+      fail($sformatf("%s: no notice 1 within %0d cycles of the fetch of (0, 1), %0d partial renders since, STATUS %h, %0d free descriptors, %0d free units",
+                     where, REFILL_NOTICE_WAIT, directed_renders - held_renders, now.status, now.free_descs,
+                     now.free_units));
+      return;
+    end
+    pass1_renders = directed_renders - held_renders;
+
+    // Pass-1 lists
+    bin_list.delete();
+    for (int bin = 0; bin < BINS; bin++) bin_list.push_back(9'(bin));
+    directed_fetch(1, bin_list, 0, where);
+
+    // Flushes of pass 1
+    for (int bin = 0; bin < BINS; bin++)
+      if (bin_bank(bin) != 2 && directed_partials.exists(pass_key(1, bin)))
+        fail($sformatf("%s: bin %0d of bank %0d partially rendered in pass 1", where, bin, bin_bank(bin)));
+    if (pass1_renders == 0) fail($sformatf("%s: no partial render between the fetch of (0, 1) and notice 1", where));
+
+    quiet();
+    directed = 0;
+    check_errors(0, {"after ", where});
+    check_pool_returned({"after ", where});
+    $display("%s: %0d free descriptors at the fetch of (0, 1), notice 1 %0d cycles after it with %0d partial renders between, lists fetched and freed, %0d cycles",
+             where, held.free_descs, directed_notice_cycle[1] - fetch_cycle, pass1_renders, cycle - start);
+  endtask
+
+  // ------------------------------------------------------------------
   // Phase: sweeps ahead of the notices
   // ------------------------------------------------------------------
 
@@ -3165,6 +3444,7 @@ module sakai_pbm_directed_tb;
       "descriptors_out_next_pass_slots": descriptors_out_next_pass_slots();
       "descriptors_out_slots_held":      descriptors_out_slots_held();
       "descriptors_out_ended_banks_pairs": descriptors_out_ended_banks_pairs();
+      "descriptors_out_parked_refill":   descriptors_out_parked_refill();
       "third_sweep_ahead":               third_sweep_ahead();
       "end_of_pass_in_link":             end_of_pass_in_link();
       "snapshot_cut_by_reset":           snapshot_cut_by_reset();
