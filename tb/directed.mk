@@ -19,7 +19,8 @@ DIRECTED_RUNS   := descriptors_out_table_empty descriptors_out_parked_on_empty t
                    end_of_pass_in_link snapshot_cut_by_reset snapshot_reset_rewrite \
                    descriptors_out_next_pass_slots descriptors_out_slots_held \
                    descriptors_out_ended_banks_pairs errors_at_core_reset \
-                   descriptors_out_parked_refill
+                   descriptors_out_parked_refill \
+                   descriptors_out_parked_refill_bank0
 
 DIRECTED_FLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -Werror-INITIALDLY -Werror-MULTIDRIVEN --top-module sakai_pbm_directed_tb -j $(DIRECTED_JOBS)

@@ -2414,7 +2414,12 @@ module sakai_pbm_directed_tb;
   // descriptors that the flushes of (2, 1) and (4, 1) free must refill its
   // three pools and form its list-start pair, so that notice 1 follows with
   // every list of pass 1 as the tiler sent it.
-  task automatic descriptors_out_parked_refill();
+  //
+  // With row_swap set, bin rows 0 and 1, 2 and 3 and so on trade places,
+  // so banks 0 and 2 and banks 1 and 3 trade roles and bank 0 parks at
+  // (0, 0). Bit 1 of the row, and with it each bin's start offset, stays
+  // the same, and the columns' rows 0 to 9 map onto themselves.
+  task automatic descriptors_out_parked_refill(input bit row_swap);
     logic [63:0] words [$];
     logic [8:0]  bin_list [$];
     logic [31:0] address;
@@ -2428,7 +2433,7 @@ module sakai_pbm_directed_tb;
     int          row;
     int          column;
     int          rounds;
-    int          bank3_starts;
+    int          list_starts;
     int          switch_bin;
     int          switch_class;
     int          switch_append;
@@ -2438,10 +2443,24 @@ module sakai_pbm_directed_tb;
     int          key;
     int          held_renders;
     int          pass1_renders;
+    int          held_row;
+    int          held_bin;
+    int          grown_bin;
+    int          single_bin;
+    int          parked_bank;
+    int          start_bank;
     bit          arrived;
     longint      start;
     longint      fetch_cycle;
     string       where;
+
+    // Bank roles
+    held_row    = 1 ^ row_swap;
+    held_bin    = REFILL_HELD_BIN ^ 32 * row_swap;
+    grown_bin   = REFILL_GROWN_BIN ^ 32 * row_swap;
+    single_bin  = REFILL_SINGLE_BIN ^ 32 * row_swap;
+    parked_bank = 2 ^ 2 * row_swap;
+    start_bank  = 3 ^ 2 * row_swap;
 
     // Renderer and slave as in descriptors_out_ended_banks_pairs
     start = cycle;
@@ -2454,11 +2473,11 @@ module sakai_pbm_directed_tb;
     render_delay_max = 0;
     directed         = 1;
     address          = 32'h0A00_0000;
-    where            = "descriptors_out_parked_refill";
+    where            = row_swap ? "descriptors_out_parked_refill_bank0" : "descriptors_out_parked_refill";
 
     commit(CTRL_ENABLE, 32'h7FFF, 0);
 
-    // Pass 0, (0, 1) left CLOSED
+    // Pass 0, held bin left CLOSED
     words.push_back(end_of_pass_word());
     directed_send(words, REFILL_STALL, taken);
     wait_directed_notices(1, REFILL_SWEEP_WAIT, arrived);
@@ -2467,14 +2486,14 @@ module sakai_pbm_directed_tb;
                      arrived ? "sent" : "not sent"));
       return;
     end
-    for (int bin = 0; bin < BINS; bin++) if (bin != REFILL_HELD_BIN) bin_list.push_back(9'(bin));
+    for (int bin = 0; bin < BINS; bin++) if (bin != held_bin) bin_list.push_back(9'(bin));
     directed_fetch(0, bin_list, 0, where);
     quiet();
 
-    // Pass 1, two-chunk lists in banks 0, 1 and 3
+    // Pass 1, two-chunk lists outside the parked bank
     words.delete();
     for (int round = 0; round < REFILL_TWO_ROUNDS; round++) begin
-      for (int by = 0; by < 16; by += 2) begin
+      for (int by = row_swap; by < 16; by += 2) begin
         words.push_back(bins_primitive(0, REFILL_LAST_COLUMN, by, by, address));
         address += 64;
       end
@@ -2496,7 +2515,7 @@ module sakai_pbm_directed_tb;
     // Later chunks, one row or column at a time
     steps = 0;
     while (now.free_descs > REFILL_FREE_MOST && steps < 32) begin
-      row    = steps < 16 ? 2 * (steps % 8) : -1;
+      row    = steps < 16 ? 2 * (steps % 8) + row_swap : -1;
       column = steps < 16 ? -1 : 2 * (steps - 16) + 1;
       rounds = steps >= 8 && steps < 16 ? REFILL_FOUR_ROUNDS : REFILL_THREE_ROUNDS;
       words.delete();
@@ -2524,15 +2543,15 @@ module sakai_pbm_directed_tb;
       return;
     end
 
-    // List starts in bank 3, in bins no word has reached
-    bank3_starts = int'(loaded.free_descs) + REFILL_START_PAIRS;
-    for (int i = 0; i < bank3_starts; i++) begin
+    // List starts in bins no word has reached
+    list_starts = int'(loaded.free_descs) + REFILL_START_PAIRS;
+    for (int i = 0; i < list_starts; i++) begin
       words.delete();
-      words.push_back(bin_primitive(bank_bin(3, 128 - bank3_starts + i), address));
+      words.push_back(bin_primitive(bank_bin(start_bank, 128 - list_starts + i), address));
       address += 64;
       directed_send(words, REFILL_STALL, taken);
       if (taken != 1) begin
-        fail($sformatf("%s: list start %0d of bank 3 not taken", where, i + 1));
+        fail($sformatf("%s: list start %0d of bank %0d not taken", where, i + 1, start_bank));
         return;
       end
       wait_cycles(50);
@@ -2540,14 +2559,14 @@ module sakai_pbm_directed_tb;
     wait_writes_done();
     snapshot(started);
     if (started.free_descs != 0 || directed_renders != 0) begin
-      fail($sformatf("%s: %0d free descriptors and %0d partial renders after %0d list starts in bank 3, 0 and none expected",
-                     where, started.free_descs, directed_renders, bank3_starts));
+      fail($sformatf("%s: %0d free descriptors and %0d partial renders after %0d list starts in bank %0d, 0 and none expected",
+                     where, started.free_descs, directed_renders, list_starts, start_bank));
       return;
     end
 
-    // Chunk switches in banks 0 and 1
+    // Chunk switches
     foreach (REFILL_SWITCHES[i]) begin
-      switch_bin    = bin_of(REFILL_SWITCHES[i][0], REFILL_SWITCHES[i][1]);
+      switch_bin    = bin_of(REFILL_SWITCHES[i][0], REFILL_SWITCHES[i][1] + row_swap);
       switch_class  = REFILL_SWITCHES[i][2];
       switch_append = CLASS_ENTRY_APPENDS[switch_class] - start_offset(9'(switch_bin));
       key           = pass_key(1, switch_bin);
@@ -2575,46 +2594,47 @@ module sakai_pbm_directed_tb;
     end
     wait_writes_done();
     snapshot(switched);
-    $display("- %s: later chunks in %0d rows and columns left %0d free descriptors, %0d list starts in bank 3 and the switches into classes 1 to 3 left %0d, %0d free units, STATUS %h",
-             where, steps, loaded.free_descs, bank3_starts, switched.free_descs, switched.free_units, switched.status);
+    $display("- %s: later chunks in %0d rows and columns left %0d free descriptors, %0d list starts in bank %0d and the switches into classes 1 to 3 left %0d, %0d free units, STATUS %h",
+             where, steps, loaded.free_descs, list_starts, start_bank, switched.free_descs, switched.free_units,
+             switched.status);
     if (switched.free_descs != 0 || directed_renders != 0) begin
       fail($sformatf("%s: %0d free descriptors and %0d partial renders after the switches into classes 1 to 3, 0 and none expected",
                      where, switched.free_descs, directed_renders));
       return;
     end
 
-    // Bank 2's appends and the end of pass 1
+    // Parked bank's appends and the end of pass 1
     words.delete();
     for (int append = 0; append < CLASS_ENTRY_APPENDS[3]; append++) begin
-      words.push_back(bin_primitive(REFILL_GROWN_BIN, address));
+      words.push_back(bin_primitive(grown_bin, address));
       address += 64;
     end
-    words.push_back(bin_primitive(REFILL_SINGLE_BIN, address));
-    words.push_back(bin_primitive(REFILL_HELD_BIN, address + 64));
+    words.push_back(bin_primitive(single_bin, address));
+    words.push_back(bin_primitive(held_bin, address + 64));
     words.push_back(end_of_pass_word());
     address += 128;
     directed_send(words, REFILL_STALL, taken);
     if (taken != words.size()) begin
       snapshot(now);
-      fail($sformatf("%s: %0d of %0d words of bank 2 and the end of pass 1 taken, STATUS %h, %0d free descriptors",
-                     where, taken, words.size(), now.status, now.free_descs));
+      fail($sformatf("%s: %0d of %0d words of bank %0d and the end of pass 1 taken, STATUS %h, %0d free descriptors",
+                     where, taken, words.size(), parked_bank, now.status, now.free_descs));
       return;
     end
 
-    // Banks 0, 1 and 3 swept, bank 2 held at (0, 1)
+    // Other banks swept, parked bank held
     wait_writes_done();
     wait_cycles(REFILL_LATE_FETCH);
     snapshot(held);
     held_renders = directed_renders;
     if (held.free_descs != 0 || directed_notices != 1 || held_renders != 0) begin
-      fail($sformatf("%s: %0d free descriptors, %0d notices and %0d partial renders ahead of the fetch of (0, 1), 0, 1 and none expected",
-                     where, held.free_descs, directed_notices, held_renders));
+      fail($sformatf("%s: %0d free descriptors, %0d notices and %0d partial renders ahead of the fetch of (0, %0d), 0, 1 and none expected",
+                     where, held.free_descs, directed_notices, held_renders, held_row));
       return;
     end
 
-    // Late fetch of (0, 1)
+    // Late fetch of the held bin
     bin_list.delete();
-    bin_list.push_back(9'(REFILL_HELD_BIN));
+    bin_list.push_back(9'(held_bin));
     directed_fetch(0, bin_list, 0, where);
     fetch_cycle = cycle;
 
@@ -2622,9 +2642,9 @@ module sakai_pbm_directed_tb;
     wait_directed_notices(2, REFILL_NOTICE_WAIT, arrived);
     if (!arrived) begin
       snapshot(now);
-      fail($sformatf("%s: no notice 1 within %0d cycles of the fetch of (0, 1), %0d partial renders since, STATUS %h, %0d free descriptors, %0d free units",
-                     where, REFILL_NOTICE_WAIT, directed_renders - held_renders, now.status, now.free_descs,
-                     now.free_units));
+      fail($sformatf("%s: no notice 1 within %0d cycles of the fetch of (0, %0d), %0d partial renders since, STATUS %h, %0d free descriptors, %0d free units",
+                     where, REFILL_NOTICE_WAIT, held_row, directed_renders - held_renders, now.status,
+                     now.free_descs, now.free_units));
       return;
     end
     pass1_renders = directed_renders - held_renders;
@@ -2636,16 +2656,17 @@ module sakai_pbm_directed_tb;
 
     // Flushes of pass 1
     for (int bin = 0; bin < BINS; bin++)
-      if (bin_bank(bin) != 2 && directed_partials.exists(pass_key(1, bin)))
+      if (bin_bank(bin) != parked_bank && directed_partials.exists(pass_key(1, bin)))
         fail($sformatf("%s: bin %0d of bank %0d partially rendered in pass 1", where, bin, bin_bank(bin)));
-    if (pass1_renders == 0) fail($sformatf("%s: no partial render between the fetch of (0, 1) and notice 1", where));
+    if (pass1_renders == 0)
+      fail($sformatf("%s: no partial render between the fetch of (0, %0d) and notice 1", where, held_row));
 
     quiet();
     directed = 0;
     check_errors(0, {"after ", where});
     check_pool_returned({"after ", where});
-    $display("%s: %0d free descriptors at the fetch of (0, 1), notice 1 %0d cycles after it with %0d partial renders between, lists fetched and freed, %0d cycles",
-             where, held.free_descs, directed_notice_cycle[1] - fetch_cycle, pass1_renders, cycle - start);
+    $display("%s: %0d free descriptors at the fetch of (0, %0d), notice 1 %0d cycles after it with %0d partial renders between, lists fetched and freed, %0d cycles",
+             where, held.free_descs, held_row, directed_notice_cycle[1] - fetch_cycle, pass1_renders, cycle - start);
   endtask
 
   // ------------------------------------------------------------------
@@ -3444,7 +3465,8 @@ module sakai_pbm_directed_tb;
       "descriptors_out_next_pass_slots": descriptors_out_next_pass_slots();
       "descriptors_out_slots_held":      descriptors_out_slots_held();
       "descriptors_out_ended_banks_pairs": descriptors_out_ended_banks_pairs();
-      "descriptors_out_parked_refill":   descriptors_out_parked_refill();
+      "descriptors_out_parked_refill":   descriptors_out_parked_refill(0);
+      "descriptors_out_parked_refill_bank0": descriptors_out_parked_refill(1);
       "third_sweep_ahead":               third_sweep_ahead();
       "end_of_pass_in_link":             end_of_pass_in_link();
       "snapshot_cut_by_reset":           snapshot_cut_by_reset();
