@@ -31,11 +31,11 @@ title and section.
 |     | of the pool in use. The next chunk       |          | the descriptors they hold. The growth    | out_next_pass_slots``, ``des |
 |     | switch stalls its bank and holds the     |          | steps (2, 8, 32 and 64 KB) are derived   | criptors_out_slots_held``,   |
 |     | tiler link, so end of pass never         |          | from the 32 KB average chunk that the    | ``descriptors_out_ended_bank |
-|     | arrives, no partial render is asked for, |          | pool needs. When a parked append waits   | s_pairs`` and ``descriptors_ |
-|     | and nothing is freed.                    |          | with no eligible table bin and no        | out_parked_refill``          |
-|     |                                          |          | partial render of the current pass in    | (directed testbench),        |
-|     |                                          |          | flight, the bins of the banks still in   | ``descriptor_load``          |
-|     |                                          |          | that pass are flushed in turn, so the    |                              |
+|     | arrives, no partial render is asked for, |          | pool needs. When a parked append waits   | s_pairs``, ``descriptors_out |
+|     | and nothing is freed.                    |          | with no eligible table bin and no        | _parked_refill`` and ``descr |
+|     |                                          |          | partial render of the current pass in    | iptors_out_parked_refill_ban |
+|     |                                          |          | flight, the bins of the banks still in   | k0`` (directed testbench),   |
+|     |                                          |          | that pass are flushed in turn, so the    | ``descriptor_load``          |
 |     |                                          |          | OPEN lists outside the table free their  |                              |
 |     |                                          |          | descriptors. Partial renders of a later  |                              |
 |     |                                          |          | pass never take the last free slot       |                              |
@@ -316,6 +316,23 @@ fails a run, and each is kept open here.
   its own counts, which assume two list-start pairs held by each bank and
   eight formed by the tracker. It waits 15,000 cycles for notice 1, below
   the bench's stall watchdog, where the mended RTL needs about 300.
+- The runs ``descriptors_out_parked_refill`` and
+  ``descriptors_out_parked_refill_bank0`` park bank 2, or bank 0 with the
+  bin rows swapped in pairs, on a list start at one seed, with WATERMARK
+  at 0x7FFF and no descriptor reserve, after the parked bank has emptied
+  one pair from each of its pools of classes 1 to 3. They judge the
+  tracker's pairs, and that the bank of the list starts did not park, from
+  snapshots of 0 free descriptors and their own counts. The bench builds
+  the block at expander width 4. Both runs were also run by hand on copies
+  of the RTL with ``APPENDS_PER_CYCLE`` at 2, where they failed on the RTL
+  of commit 584050c and passed on that of commit dc0ce1c. A bank that
+  parks on a chunk switch, and more than one bank of the current pass
+  during the hold, are covered by reading the RTL only.
+- By reading the RTL, the mask of section 6.7 also hides a class for two
+  cycles from a bank whose pool of that class has room for a second
+  pair, and during the hold list-start pairs are formed one at a time.
+  Both only delay pairs that a bank of the current pass can take. No run
+  measures the delay.
 - By reading the RTL, the scan of section 6.8 finds memory only in OPEN
   lists. If a bank parks while every other descriptor is in lists that
   other banks' sweeps have already closed, binning waits for the renderer

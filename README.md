@@ -90,6 +90,7 @@ formation mend.
 
 | Fault | Release | Mend | Runs |
 |---|---|---|---|
+| Binning stopped for good when the descriptors that flushes freed for a parked append of the ending pass were joined with chunks of a class that the parked bank had just been given, because the tracker read the banks' wants two cycles late during the pair hold | 1.4 | During the hold a class that a bank has just been given counts as wanted again only once the bank's own want shows it, and list-start pairs are formed one at a time, only while none is waiting (block specification, sections 5.5, 6.7 and 6.8) | `descriptors_out_parked_refill`, and `descriptors_out_parked_refill_bank0` with bank 0 in bank 2's role |
 | Binning stopped for good when the descriptors that flushes freed for a parked append of the ending pass were joined into pairs of classes 1 to 3 that no bank of that pass wanted, while list-start formation waited for the last empty one | 1.3 | While a bank of the current pass holds a parked append, a free descriptor is joined only with a chunk of a class that a bank without the hold wants, and only such a class holds list-start formation back (block specification, sections 5.5, 6.7 and 6.8) | `descriptors_out_ended_banks_pairs`, with its chunk switches into classes 1 to 3 |
 | Binning stopped for good when the pairs freed by flushes of the current pass went to banks whose sweep had ended, for their parked list starts of the next pass, while a bank of the current pass stayed parked | 1.3 | While a bank of the current pass holds a parked append, the tracker offers no pair of any class to the banks whose sweep has ended (block specification, sections 5.5, 6.7 and 6.8) | `descriptors_out_ended_banks_pairs` |
 | Binning stopped for good while partial renders of the next pass, flushed in a bank whose sweep had ended, held overflow slots: the scan of bins outside the largest-bin table waited for every slot to be free | 1.2 | The scan waits only for partial renders of the current pass and passes over banks whose sweep has ended, and a partial render of a later pass never takes the last free slot (block specification, sections 5.5 and 6.8) | `descriptors_out_next_pass_slots`, `descriptors_out_slots_held` |
@@ -284,8 +285,9 @@ from a report, a review or a failing test. Since then it has changed only
 for the four mends of commits 7681800 and 9a35ff0, the two of commit
 1fd9c4a, the last-slot reserve register of commit b5a2d63, which took a
 decode off the largest-entry search's path, the pair hold of commit
-44fd9ef and the formation mend of commit e4f638c. The main
-bench of twelve runs and the directed bench of ten pass, and so do the
+44fd9ef, the formation mend of commit e4f638c and the want mask of
+commit dc0ce1c. The main bench of twelve runs and the directed bench of
+twelve pass, and so do the
 sign-off tool's coverage and mutants checks. The mutants check catches
 28 of 30 mutants over all modules and 19 of 20 in control logic, and the
 main bench alone, which is what a release run counts, 27 of 30 and 19 of
@@ -361,7 +363,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | Builds the Verilator bench and runs its twelve runs |
-| `make bench-directed` | Builds the directed Verilator bench and runs its ten runs |
+| `make bench-directed` | Builds the directed Verilator bench and runs its twelve runs |
 | `make bench-directed-fault` | Builds the directed bench on copies of the RTL with one error flag's reset removed (`tests/faults/expander_*_reset.patch`) and passes only if `errors_at_core_reset` fails on each |
 | `make four-state` | Icarus run: no control output unknown after either reset |
 | `make model-test` | Checks the reference model against hand-worked facts |
