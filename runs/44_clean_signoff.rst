@@ -111,8 +111,86 @@ the same three survivors as run 43.
 ==================
 
 ``make handoff`` took the write-queue ECO on the frozen database from
-06:45, and its route of the whole block ended with 0 violations. Its
-sign-off run, and a ``signoff run --release`` of the ECO configuration
-beside it, were stopped at 08:50, after their slack check, when the
-session that had started them was restarted. ``make handoff`` was then
-run again in the same clone from 08:51, on the same ECO database.
+06:45. The netlist patch added 510 cells (``reports/8_1_patch.txt``).
+The new paths read -48.5 ps of setup at SS on placement estimates before
+their repair and +103.0 ps after it. The repair on placement estimates
+gave 15 signed-off nets a buffer of their own beside their driver for
+their new loads, among them ``u_tracker.free_open`` with 35 new loads.
+The global route's estimate then found 11 slow boundary nets, and its
+repair split 5 more, 20 in all, leaving the new paths at +54.8 ps
+(``reports/8_write_queue_placement.txt``). The stage added 582 cells and
+removed 106, and moved none of the signed-off block's cells
+(``reports/8_write_queue_changes.txt``). The route of the whole block
+went 32382, 5132, 3670, 237, 6, 2, 2 and 0 violations, and the GDS was
+written at 08:08:01. The swap session found no pin over the flow's
+304 ps margin and swapped two clock tree cells, with ``clk`` skew at SS
+from 55.8 to 52.5 ps (``reports/8_write_queue_swaps.txt``).
+
+The sign-off run of ``make signoff-eco``, and a ``signoff run
+--release`` of the ECO configuration started beside it, were stopped at
+08:50, after their slack checks had passed, when the session that had
+started them was restarted. ``make handoff`` was run again in the same
+clone from 08:51. It rebuilt nothing, since its inputs were unchanged,
+and ran the ECO database's checks and sign-off again::
+
+    SIGNOFF PASS sakai_pbm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passed, ``frozen`` among them (0 changes to ports, pins, pin
+order, outline and placement), and so did ``check-clock-trees`` (52.5 ps
+at SS and 51.0 ps at FF) and ``scan-shift``. The worst setup path at SS
+runs from bank 1's ``sweep_done`` to the overflow controller's
+``slot_index`` (+7.3 ps).
+
+The following table compares the ECO database with run 43's.
+
+=====================================  ========================  ========================
+Item (sign-off)                        Run 43                    Run 44
+=====================================  ========================  ========================
+Cells added / removed / moved          505 / 106 / 0             582 / 106 / 0
+Boundary nets split                    15                        20
+Placed cells                           77,175                    76,819
+Setup func SS / TT / FF (ps)           +18.9 / +117.3 / +168.8   +7.3 / +121.2 / +171.0
+Hold SS / TT / FF (ps)                 +24.9 / +19.0 / +9.0      +30.0 / +21.8 / +12.8
+Slew, worst at SS                      274.2 ps                  293.5 ps
+Capacitance, worst (FF)                20.43 fF                  21.86 fF
+IR drop VDD / VSS                      1.161 / 1.374%            1.061 / 1.373%
+clk skew SS / FF (check-clock-trees)   54.5 / 55.6 ps            52.5 / 51.0 ps
+Verdict                                FAIL (stale rows)         PASS
+=====================================  ========================  ========================
+
+The second ``make handoff`` also built the views of both databases, and
+``scripts/check_views.py`` passed on each, with the hand-off models' port
+slack within 0.01 ps of the databases'. The ECO moved the port slack of
+273 ports by more than 1 ps at SS in ``func``, by up to -13.7 ps
+(``rnd_head_rsp_addr[18]``, setup).
+
+4. Release
+==========
+
+In the run's clone, ``signoff run --release`` of the frozen
+configuration ran from 06:46, beside the ECO stage::
+
+    SIGNOFF PASS sakai_pbm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The same command of the ECO configuration ran again from 09:16, once the
+second ``make handoff`` had written the ECO database's figures::
+
+    SIGNOFF PASS sakai_pbm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both databases are signed off against the same limits, and every project
+check passed on both. Release 1.5 is tagged on the commit that records
+this run, whose design files equal 8bd0c75's.
+
+5. Not checked
+==============
+
+The ECO database's sign-off pass comes from ``make handoff`` run again
+in the same clone after the stop, not from the first ``make signoff``
+alone. The views were built by that second ``make handoff``. No CI
+rehearsal was run for commits dc0ce1c to 8bd0c75. The rising
+clock-to-output of ``m_axi_awvalid`` in the ``func`` models reads 642.2
+ps at SS, against 548.5 ps in run 43's, with +71.7 ps of setup under the
+hand-off SDC at SS. The cause of that change was not looked into. The
+gate swap was tried on one placement, and ``clk`` skew stands 5.4 to 9.0
+ps under the plan's 60 ps on both databases. The load split's 256 ps
+threshold was set from run 41's figures alone.

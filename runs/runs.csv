@@ -57,3 +57,4 @@ run,record,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 43,43_clean_signoff.rst,make signoff of d256327 (ICGx3 clock gates; leaf swaps with a 20 ps floor; scan-shift models of every gate master) from an empty build/; routed 0 violations; SIGNOFF PASS sakai_pbm (28 checks); every project check passes (clk skew 54.3 ps at SS and 55.4 ps at FF); IR 1.162% on VDD,20.0,0.0,8.8,0,0,11843.3,76776
 43e,43_clean_signoff.rst,write-queue ECO on run 43's frozen database (505 cells added 106 removed 0 moved; 15 boundary nets split); routed 0 violations in 6 passes; no pin over any electrical limit (worst slew 274.2 ps at SS); SIGNOFF FAIL sakai_pbm_eco only on two stale pending rows; check-clock-trees passes (54.5 ps at SS and 55.6 ps at FF),18.9,0.0,9.0,0,0,11895.2,77175
 44,44_clean_signoff.rst,make signoff of 8bd0c75 (want mask of the tracker; commit dc0ce1c) from an empty build/; routed 0 violations; SIGNOFF PASS sakai_pbm (28 checks) and SIGNOFF PASS of its release bars (29 checks); every project check passes (clk skew 54.6 ps at SS and 53.6 ps at FF); IR 1.061% on VDD,8.0,0.0,10.1,0,0,11820.4,76343
+44e,44_clean_signoff.rst,write-queue ECO on run 44's frozen database (582 cells added 106 removed 0 moved; 20 boundary nets split); routed 0 violations in 8 passes; first sign-off run stopped after its slack check; make handoff run again: SIGNOFF PASS sakai_pbm_eco (29 checks); check-clock-trees passes (52.5 ps at SS and 51.0 ps at FF),7.3,0.0,12.8,0,0,11878.6,76819

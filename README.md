@@ -16,7 +16,7 @@ at 937.5 MHz (1,066.7 ps), with 22 SRAM macros.
 
 ![Routed layout](runs/sakai_pbm_routed.png)
 
-The picture is run 43's frozen database (the timing ECO's, `7_eco`),
+The picture is run 44's frozen database (the timing ECO's, `7_eco`),
 drawn by `flow/image.tcl`.
 
 The specification is `doc/plan.rst`, the ports, registers and ordering rules
@@ -26,67 +26,69 @@ run that covers each, and `doc/protocol_models.rst` the two Murphi models.
 
 ## Targets and measured results
 
-The figures come from run 43 (`runs/43_clean_signoff.rst`), one `make
-signoff` on a fresh clone of commit d256327 with `build/` linked to an
+The figures come from run 44 (`runs/44_clean_signoff.rst`), one `make
+signoff` on a fresh clone of commit 8bd0c75 with `build/` linked to an
 empty folder. It built the block from synthesis, signed off the frozen
 database, took the write-queue ECO on it and ran that database's
 sign-off. Each figure is the sign-off run's unless the row names another
 source.
 
-| Target | Specification | Frozen, run 43 | ECO, run 43 |
+| Target | Specification | Frozen, run 44 | ECO, run 44 |
 |---|---|---|---|
-| Setup and hold after the clock trees, SS and FF | no negative slack | setup +14.5 ps (SS) and +158.2 ps (FF), hold +29.4 ps (SS) and +9.1 ps (FF) (`reports/4_cts_timing.txt`); the global route ended at -67.3 ps (SS) and the final stage at -80.1 ps, both repaired by the timing ECO | new paths +60.2 ps at SS on placement estimates and +147.5 ps on the global route; 15 boundary nets given a buffer beside their driver, none left slow at the global route; the block +18.9 ps (SS) after the route, hold +24.9 ps (SS) and +9.0 ps (FF) |
+| Setup and hold after the clock trees, SS and FF | no negative slack | setup +19.4 ps (SS) and +155.6 ps (FF), hold +28.2 ps (SS) and +9.2 ps (FF) (`reports/4_cts_timing.txt`); the global route ended at -16.8 ps (SS) and the final stage at -12.4 ps, both repaired by the timing ECO | new paths -48.5 ps at SS on placement estimates before their repair and +103.0 ps after it, +42.7 ps on the global route; 20 boundary nets given a buffer beside their driver, 5 of them for the 11 nets left slow at the global route; the block +7.3 ps (SS) after the route, hold +30.0 ps (SS) and +12.8 ps (FF) |
 | Global route overflow | none before detailed routing | 0 | 0 |
-| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block, 6 passes) |
-| Setup, extracted parasitics | no negative slack | func +20.0 ps at SS, +117.5 ps at TT, +168.7 ps at FF; shift +791.8, +877.3 and +921.8 ps; TNS 0 | func +18.9 ps at SS, +117.3 ps at TT, +168.8 ps at FF; shift +791.4, +877.1 and +921.7 ps; TNS 0 |
-| Hold, extracted parasitics | no negative slack | +24.7 ps at SS, +20.6 ps at TT, +8.8 ps at FF (func and shift); TNS 0 | +24.9 ps at SS, +19.0 ps at TT, +9.0 ps at FF; TNS 0 |
-| Slew and capacitance | within Liberty's limits | no pin over (worst slew 264.0 ps against 320 ps at SS; capacitance 20.59 fF against 23.04 fF) | no pin over (worst slew 274.2 ps against 320 ps at SS; capacitance 20.43 fF against 23.04 fF) |
-| Standard cells | about 48,000 (limit 96,000) | 68,158 synthesized, 76,776 placed | 67,977 synthesized from the patched RTL, 77,175 placed (505 added, 106 removed) |
-| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 2,246 | not counted |
-| Cell area | recorded | 11,843.3 um2 | 11,895.2 um2 |
+| Detailed route violations | none | 0 (final stage, and the timing ECO's route of the whole block) | 0 (the route of the whole block, 8 passes) |
+| Setup, extracted parasitics | no negative slack | func +8.0 ps at SS, +122.6 ps at TT, +172.4 ps at FF; shift +794.7, +878.9 and +922.8 ps; TNS 0 | func +7.3 ps at SS, +121.2 ps at TT, +171.0 ps at FF; shift +794.3, +878.7 and +922.7 ps; TNS 0 |
+| Hold, extracted parasitics | no negative slack | +31.7 ps at SS, +19.3 ps at TT, +10.1 ps at FF (func and shift); TNS 0 | +30.0 ps at SS, +21.8 ps at TT, +12.8 ps at FF; TNS 0 |
+| Slew and capacitance | within Liberty's limits | no pin over (worst slew 276.2 ps against 320 ps at SS; capacitance 21.48 fF against 23.04 fF) | no pin over (worst slew 293.5 ps against 320 ps at SS; capacitance 21.86 fF against 23.04 fF) |
+| Standard cells | about 48,000 (limit 96,000) | 67,741 synthesized, 76,343 placed | 68,328 synthesized from the patched RTL, 76,819 placed (582 added, 106 removed) |
+| Hold cells (`hold*`, `make flow-hold-cells`) | recorded | 2,283 | not counted |
+| Cell area | recorded | 11,820.4 um2 | 11,878.6 um2 |
 | Macros | 22 | 22 | 22 |
-| SLVT share | at most 25% | 11.3% of synthesized cells, 10.7% of placed cells at placement | not measured |
-| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.66% at the floorplan and 60.43% after the timing ECO (measured) | 60.57% after the ECO (outline frozen) |
+| SLVT share | at most 25% | 11.1% of synthesized cells, 10.6% of placed cells at placement | not measured |
+| Utilization (flops as scan flops) | starting 56%, fixed at RTL freeze | 56% at RTL freeze: 55.93% (run 12's netlist, which sized the frozen outline); the current netlist 56.60% at the floorplan and 60.37% after the timing ECO (measured) | 60.53% after the ECO (outline frozen) |
 | Outline aspect (width to height) | 4:3 | core 219.402 x 164.700 um (1.332), die 223.722 x 169.020 um | the same (frozen) |
-| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 54.3 ps (SS) and 55.4 ps (FF), insertion 293.3 to 347.5 ps (SS) and 178.8 to 234.1 ps (FF); apb_pclk 6.8 and 7.0 ps, insertion up to 97.5 ps (SS) (`check-clock-trees`) | clk skew 54.5 ps (SS) and 55.6 ps (FF), insertion 294.1 to 348.5 ps (SS) and 179.0 to 234.6 ps (FF); apb_pclk 7.1 and 7.2 ps (`check-clock-trees`) |
-| Port register arrival | within 5% of the period or 30 ps of the mean | 31.2 ps at SS, 30.5 ps at FF in func (limit 53.3 ps) | 31.5 ps at SS, 30.7 ps at FF in func |
-| Hold buffers on macro inputs | recorded | 61 of 574 after the clock trees (`reports/4_cts_macro_hold.txt`) | no change |
-| Static IR drop per rail | 2% | 1.162% on VDD, 1.374% on VSS (estimate: abstract macros) | 1.161% on VDD, 1.374% on VSS (estimate) |
-| Power, workload | recorded | 169.0 mW at TT, 146.9 mW of it in the macros (estimate) | 169.1 mW (estimate) |
+| Clock skew and insertion, routed, SS and FF | clk 60 and 400 ps, apb_pclk 40 and 250 ps | clk skew 54.6 ps (SS) and 53.6 ps (FF), insertion 283.4 to 337.9 ps (SS) and 176.4 to 230.0 ps (FF); apb_pclk 7.6 and 7.6 ps, insertion up to 98.5 ps (SS) (`check-clock-trees`) | clk skew 52.5 ps (SS) and 51.0 ps (FF), insertion 283.5 to 336.0 ps (SS) and 177.4 to 228.4 ps (FF); apb_pclk 7.6 and 7.6 ps (`check-clock-trees`) |
+| Port register arrival | within 5% of the period or 30 ps of the mean | 22.3 ps at SS, 22.3 ps at FF in func (limit 53.3 ps) | 20.4 ps at SS, 22.3 ps at FF in func |
+| Hold buffers on macro inputs | recorded | 165 of 626 after the clock trees (`reports/4_cts_macro_hold.txt`) | no change |
+| Static IR drop per rail | 2% | 1.061% on VDD, 1.373% on VSS (estimate: abstract macros) | 1.061% on VDD, 1.373% on VSS (estimate) |
+| Power, workload | recorded | 169.1 mW at TT, 146.9 mW of it in the macros (estimate) | 169.2 mW (estimate) |
 | DRC | no class of error beyond a stock block's | 0 markers in judged rules | 0 |
 | LVS (connectivity traced from the GDS) | clean | clean | clean |
 | Appends a cycle, sustained workload | at least 1.8, or 0.9 at width 2 | 3.485 (bench run `workload`) | 3.485 on the patched RTL |
 | Lines a cycle, sustained workload | at least 0.45, or 0.225 at width 2 | 0.836 (bench run `workload`) | 0.836 on the patched RTL |
 | Head fetch latency without contention | at most 5 cycles | 4 cycles (bench run `workload`, commit 95d3b54) | the same on the patched RTL |
-| ECO added cells | under 1,000 |  | 505 (486 from the netlist patch, 19 from its repairs and load split), 106 removed, 0 moved by sign-off's frozen check |
-| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS sakai_pbm: 28 passed` | `SIGNOFF FAIL sakai_pbm_eco: 28 passed; failed: electrical` in `make signoff`, only on the two pending rows that the run's checkout still held (no pin over; sign-off asked for the rows' removal); `SIGNOFF PASS sakai_pbm_eco: 30 passed` in `make release` once commit dd51a7d had removed the rows |
-| Release bars (`signoff run --release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` (`make release`, commit dd51a7d) | `SIGNOFF PASS sakai_pbm_eco: 30 passed` (`make release`, commit dd51a7d) |
-| `make signoff` wall time |  | 1 h 54 min 9 s for the frozen part (09:27:46 to 11:21:55) | the ECO stage from 11:22 to 12:11:57, its checks and sign-off to 12:32:29, then the views |
+| ECO added cells | under 1,000 |  | 582 (510 from the netlist patch, 72 from its repairs and load split), 106 removed, 0 moved by sign-off's frozen check |
+| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS sakai_pbm: 28 passed` | `SIGNOFF PASS sakai_pbm_eco: 29 passed` (`make handoff` run again after the stop of its first sign-off run, Status) |
+| Release bars (`signoff run --release`) | pass | `SIGNOFF PASS sakai_pbm: 29 passed` (on run 44's database, in the run's clone) | `SIGNOFF PASS sakai_pbm_eco: 30 passed` (on run 44's ECO database, in the run's clone) |
+| `make signoff` wall time |  | 2 h 54 min 4 s for the frozen part (03:51:29 to 06:45:33) | the ECO stage from 06:45 to 08:08:01 (GDS); its sign-off, stopped at 08:50, ran again from 08:56 to 09:15 |
 
 ## Status
 
-Run 43 (`runs/43_clean_signoff.rst`), one `make signoff` of commit
-d256327 from an empty `build/`, lays out both mends of the table below
-together with release 1.3's, and signs off both databases. The frozen
-database gave SIGNOFF PASS (28 checks) with every project check passing.
-The write-queue ECO database met every limit, the slew limit included
-(worst 274.2 ps against 320 ps at SS), but the sign-off run of `make
-signoff` ended on the two rows that the run's checkout still held in
-`signoff/pending` for run 41's slew miss:
+Run 44 (`runs/44_clean_signoff.rst`), one `make signoff` of commit
+8bd0c75 from an empty `build/`, lays out the want mask of the tracker
+(commit dc0ce1c) with release 1.4's design and flow. Its sign-off run of
+the frozen database gave SIGNOFF PASS, with every project check passing.
+It then built the write-queue ECO database, routed it with 0 violations
+and passed the ECO database's clock-tree and scan checks, but the ECO
+database's sign-off run was stopped at 08:50, after its slack check, when
+the session that ran it was restarted. `make handoff` was run again in the
+same clone on the same databases, and its sign-off run gave SIGNOFF PASS:
 
-    fail pending/slew/func/SS: nothing fails under the pending row sakai_pbm_eco:electrical:slew/func/SS: remove the row
-    SIGNOFF FAIL sakai_pbm_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sakai_pbm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sakai_pbm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Commit dd51a7d removes the rows, and `make release` then ran both
-sign-off configurations on run 43's databases with the release bars:
+`signoff run --release`, the two commands of `make release`, then ran in
+the run's clone on the same databases:
 
     SIGNOFF PASS sakai_pbm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS sakai_pbm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-**Release 1.4** (tag `v1.4`) is this layout, and the release to use.
-Its design files equal those of commit d256327, and release 1.3 (tag
-`v1.3`, run 39) is the one before it, without the pair hold and the
-formation mend.
+**Release 1.5** (tag `v1.5`) is this layout, and the release to use. Its
+design files equal those of commit 8bd0c75. Release 1.4 (tag `v1.4`, run
+43) is the one before it, without the want mask.
+
+The faults found in releases 1.2 to 1.4 and their mends are listed below.
 
 | Fault | Release | Mend | Runs |
 |---|---|---|---|
@@ -97,71 +99,67 @@ formation mend.
 | After a short core reset during a snapshot, COMMIT[1] fell, rose again without a write, and the next SNAPSHOT write was lost | 1.2 | The core keeps its reset flag until the APB side returns it, which the APB side does once its three acknowledge stages are empty (section 6.10, interface specification sections 4 and 6) | `snapshot_reset_rewrite` |
 
 Each fault is shown by a run of the directed testbench that fails on the
-RTL before its mend and passes now. Release 1.3 holds the two mends of
-release 1.2's faults.
+RTL before its mend and passes now. Release 1.4 holds the pair hold and
+the formation mend of release 1.3's faults, and release 1.3 the two mends
+of release 1.2's.
 
-Run 42 (`runs/42_clean_signoff.rst`), the first `make signoff` of the
-formation mend, signed off its frozen database, but `check-clock-trees`
-failed (`clk` skew 80.5 ps at SS and 67.9 ps at FF) and so did
-`scan-shift` (no model of an SLVT clock gate). Gated branches behind the
-kit's ICGx1 arrived late once their root wires were routed, and commit
-d256327 swaps every clock gate to ICGx3 ahead of the clock trees (block
-specification, section 8), which run 43 confirmed. Run 41
-(`runs/41_clean_signoff.rst`) had failed the ECO database on one pin's
-slew (327.2 ps at SS), a new load 49 um from the signed-off register that
-drove it. Commit e4f638c gives the new loads of such a net a buffer beside
-their driver, and in run 43 that took 15 nets. Runs 40 and 38 are
-described in their records.
+In release 1.4 the tracker read the banks' wants during the pair hold
+through a lag of two cycles, and only its offer masked the pair being
+offered and the pair just handed over. A descriptor that a flush freed
+for a parked append could then be joined with a chunk of a class that
+the parked bank had just been given, and that pair waited for the
+notice, which waited for the parked bank. Commit dc0ce1c masks the wants
+in the same way wherever the tracker reads them during the hold, and
+forms list-start pairs one at a time then, since a want shows room for
+one pair only (block specification, section 6.7). The directed run
+`descriptors_out_parked_refill` builds the case in bank 2, and
+`descriptors_out_parked_refill_bank0` with bank 0 in bank 2's role. On
+the RTL of release 1.4 both end with no notice 1 within 15,000 cycles of
+the late fetch, STATUS 0x15, 0 free descriptors and 7,123 free units. On
+the mended RTL notice 1 follows 336 and 339 cycles after the fetch. Both
+runs also failed before the mend and passed after it on hand-built
+copies of the RTL at expander width 2. The first run is in both sign-off
+configurations' extra bench. The second was written after run 44 had
+started and is in `make bench-directed` only.
 
-Passed in run 43 on the frozen database: `check-targets` (12 of 12),
+Passed in run 44 on the frozen database: `check-targets` (12 of 12),
 `check-clock-trees` (12 of 12), `scan-shift` (15,474 flops in 8 chains)
 and `four-state`, and on the ECO database `check-clock-trees` and
-`scan-shift`. Both sign-off runs passed the main bench's twelve runs,
-and the coverage and mutants checks, which counted eight of the directed
-bench's nine runs too (all but `descriptors_out_ended_banks_pairs`,
-which neither sign-off configuration lists). The mutants check caught
-28 of 30 mutants overall and 19 of 20 in control logic on both
-configurations. The directed bench
-itself (`make bench-directed`) runs in `make test`, and passed in the CI
-rehearsal of commit d1a241e.
+`scan-shift`. Both sign-off runs passed their bench, coverage and
+mutants checks. The frozen sign-off run passed the main bench's twelve
+runs and ten of the directed bench's twelve as an extra bench (all but
+`descriptors_out_ended_banks_pairs` and
+`descriptors_out_parked_refill_bank0`), with coverage at 99.62% of lines
+and 99.23% of branches. The mutants check caught 28 of 30 mutants
+overall and 19 of 20 in control logic. The directed bench itself (`make
+bench-directed`) runs in `make test`. It passed with its eleven runs of
+commit 8bd0c75, and the twelfth was run alone on the RTL of that commit.
+No CI rehearsal was run for these commits.
 
-A fault that removes the reset of the expander's error flag `err_box`
-(RTL line `err_box <= 1'b0;` in `rtl/pbm_expander.sv`) passes every run
-of release 1.4's benches, and so does one that removes the reset of
-`err_command`, which has the same form: on a copy of the RTL with either
-fault, the main bench's twelve runs and the directed bench's nine runs
-of release 1.4 all passed (run by hand on the copies that `make
-bench-directed-fault` builds at commit 3a2a62c). The flag then keeps
-its value through a core reset, and a primitive with an empty box, or a
-word with an unknown command, taken at the last `clk` edge before
-`rst_n` falls shows in ERRORS after the reset, where a core reset clears
-the error bits (interface specification, section 4). The directed run
-`errors_at_core_reset` sends each such word once with no reset, where
-its bit must read 1, and once so that the link takes it 0.37 of a period
-before `rst_n` falls, after which ERRORS must read 0. It passes on the
-RTL of release 1.4, which is unchanged, and on the write-queue ECO's
-patched copy of it (`make eco-source`, with the bench built by hand).
-`make bench-directed-fault` plants each lost reset
+The directed run `errors_at_core_reset` catches a lost reset of the
+expander's error flags `err_box` and `err_command`, which keep their
+value through a core reset when the link takes a primitive with an empty
+box, or a word with an unknown command, at the last `clk` edge before
+`rst_n` falls (interface specification, section 4). `make
+bench-directed-fault` plants each lost reset
 (`tests/faults/expander_box_error_reset.patch`,
 `tests/faults/expander_command_error_reset.patch`) in a copy of the RTL
-and passes only if the run fails there; the run read ERRORS 0x2 and 0x1
-after the reset. Both sign-off configurations list the run in their
-extra bench. The CI rehearsal of commit 3a2a62c, in a fresh clone with
-an empty environment, passed in 23 min 24 s beside these builds, with
-`errors_at_core_reset` among the directed bench's ten passing runs.
-Neither `make signoff` nor `make release` has been run since.
+and passes only if the run fails there, as it did at commit 3a2a62c,
+reading ERRORS 0x2 and 0x1 after the reset. Both sign-off configurations
+list the run in their extra bench.
 
 Open:
 
-- `clk` skew stands at 54.3 and 55.4 ps on run 43's frozen database and
-  54.5 and 55.6 ps on its ECO database, against the plan's 60 ps. The
+- `clk` skew stands at 54.6 and 53.6 ps on run 44's frozen database and
+  52.5 and 51.0 ps on its ECO database, against the plan's 60 ps. The
   gate swap was judged on one placement, and the leaf balance and the
   leaf swaps judge the arrivals at SS only.
-- Hold at FF is +8.8 ps on run 43's frozen database and +9.0 ps on its
+- Hold at FF is +10.1 ps on run 44's frozen database and +12.8 ps on its
   ECO database. Run 42's frozen database read +0.3 ps there.
 - The ECO's load split buffers every new load of a signed-off net whose
   driver or new loads read over 256 ps, a threshold set from run 41's
-  figures alone.
+  figures alone. In run 44 it split 20 nets, 5 of them for the 11 nets
+  left slow at the global route.
 - The timing ECO's wire split and its long-net hold round were set from
   run 40's database alone: the split takes loads over 304 ps whose slew
   comes more than half from the wire, and the round keeps nets whose
@@ -171,8 +169,9 @@ Open:
 - Sign-off's `lock` check holds the main testbench equal to a fixed
   copy, so the runs of the mends stand in a second testbench,
   `tb/sakai_pbm_directed_tb.sv`. `make test` runs it (`make
-  bench-directed`), and both sign-off configurations list nine of its ten
-  runs (all but `descriptors_out_ended_banks_pairs`) as an extra bench,
+  bench-directed`), and both sign-off configurations list ten of its twelve
+  runs (all but `descriptors_out_ended_banks_pairs` and
+  `descriptors_out_parked_refill_bank0`) as an extra bench,
   so the coverage and mutants checks count them, but a release run does
   not.
 - A snapshot that completes within three `apb_pclk` cycles and one `clk`
@@ -183,6 +182,10 @@ Open:
   run makes a dropped tile-complete or a non-zero B response in the
   cycle before a core reset, so lost resets of `err_tile` and
   `err_bresp` are not judged (design review, section 3).
+- The runs of the want mask park a bank on a list start, at one seed,
+  with WATERMARK at 0x7FFF and no descriptor reserve. A bank that parks on
+  a chunk switch, and more than one bank of the current pass during the
+  hold, are covered by reading the RTL only (design review, section 3).
 - Weaknesses of the directed runs and cases argued from the RTL are
   listed in the design review, section 3. `descriptors_out_table_empty`
   reaches the stall only for the renderer delays of its seed,
@@ -214,13 +217,14 @@ Open:
 - The tags `v1.0`, `v1.0.1`, `v1.1` and `v1.2` were not built again
   after these changes. Their commits are unchanged.
 
-Every ECO script of the flow ran in run 43: the timing ECO's leaf
-balance (311 buffers), wire split, repair, route and swaps (24 clock
+Every ECO script of the flow ran in run 44: the timing ECO's leaf
+balance (282 buffers), wire split, repair, route and swaps (16 clock
 tree cells), and the write-queue ECO's patch, placement, repair with its
-load split (15 nets), route and swaps (3 clock tree cells). The timing
-ECO's wire split took no net in run 43 and one in run 41, and the
-write-queue ECO's swap session changed no data-path cell in runs 41 to
-43 but swapped 34 cells in run 38, so neither is taken as unneeded.
+load split (20 nets), route and swaps (2 clock tree cells). The timing
+ECO's wire split took no net in runs 43 and 44 and one in run 41, and
+the write-queue ECO's swap session changed no data-path cell in runs 41
+to 44 but swapped 34 cells in run 38, so neither is taken as unneeded.
+No ECO script or patch stands outside the flow.
 
 ### Scan chains along the clock trees
 
@@ -309,8 +313,8 @@ On the patched copy the bench, coverage and mutants checks of
 `write_queue` run. The mutants check catches 28 of 30 overall and 19 of 20
 in control logic, with the same three survivors as the frozen design,
 after a phase that holds a free behind each of the 16 queue slots in turn
-caught a slot compare stuck at 0. On run 43's database its netlist patch
-adds 486 cells (run 41's: 441, run 39's: 515). `make eco-except` writes the removed
+caught a slot compare stuck at 0. On run 44's database its netlist patch
+adds 510 cells (run 43's: 486, run 41's: 441). `make eco-except` writes the removed
 cells as exceptions to the frozen placement into the build
 (`build/flow_eco/sakai_pbm/sakai_pbm_eco_removed.toml`), from the patch
 report of the database at hand, ahead of the ECO's sign-off, which
@@ -336,7 +340,9 @@ it added 644 cells, moved none, routed with 0 violations and signed off. In run 
 added 493 cells, moved none and routed with 0 violations, and its
 sign-off failed on one pin's slew. In run 43 it added 505 cells, 15 of
 them buffers of the load split, moved none and routed with 0 violations,
-and it met every limit (Status, above).
+and it met every limit (Status, above). In run 44 it added 582 cells, 20 of
+them buffers of the load split, moved none and routed with 0 violations
+(Status, above).
 
 The synthesized netlist has about 66,000 cells against the plan's estimate
 of 48,000, with `APPENDS_PER_CYCLE` at 4. The expander synthesized alone
