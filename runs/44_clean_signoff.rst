@@ -186,11 +186,12 @@ this run, whose design files equal 8bd0c75's.
 
 The ECO database's sign-off pass comes from ``make handoff`` run again
 in the same clone after the stop, not from the first ``make signoff``
-alone. The views were built by that second ``make handoff``. No CI
-rehearsal was run for commits dc0ce1c to 8bd0c75. The rising
-clock-to-output of ``m_axi_awvalid`` in the ``func`` models reads 642.2
-ps at SS, against 548.5 ps in run 43's, with +71.7 ps of setup under the
-hand-off SDC at SS. The cause of that change was not looked into. The
-gate swap was tried on one placement, and ``clk`` skew stands 5.4 to 9.0
-ps under the plan's 60 ps on both databases. The load split's 256 ps
-threshold was set from run 41's figures alone.
+alone. The views were built by that second ``make handoff``. The CI
+rehearsal of commit 3575327, which records this run, passed in 25 min 4
+s beside no other job. The rising clock-to-output of ``m_axi_awvalid``
+in the ``func`` models reads 642.2 ps at SS, against 548.5 ps in run
+43's, with +71.7 ps of setup under the hand-off SDC at SS. The cause of
+that change was not looked into. The gate swap was tried on one
+placement, and ``clk`` skew stands 5.4 to 9.0 ps under the plan's 60 ps
+on both databases. The load split's 256 ps threshold was set from run
+41's figures alone.

@@ -134,7 +134,9 @@ and 99.23% of branches. The mutants check caught 28 of 30 mutants
 overall and 19 of 20 in control logic. The directed bench itself (`make
 bench-directed`) runs in `make test`. It passed with its eleven runs of
 commit 8bd0c75, and the twelfth was run alone on the RTL of that commit.
-No CI rehearsal was run for these commits.
+The CI rehearsal of commit 3575327, in a fresh clone with an empty
+environment, passed in 25 min 4 s, with all twelve directed runs
+passing.
 
 The directed run `errors_at_core_reset` catches a lost reset of the
 expander's error flags `err_box` and `err_command`, which keep their
